@@ -7,9 +7,11 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD        ?= build
 THREADS      ?= 8
-VIEW_STAGE   ?= 5_route
+VIEW_STAGE   ?= 6_final
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk)) $(wildcard mk/*.mk)
 
 KIT_LIB  = $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF  = $(PLATFORM_DIR)/lef
@@ -31,14 +33,23 @@ BLOCK_LEFS_mud_top     = $(CLUSTER_VIEWS)/mud_cluster.lef
 BLOCK_LIBS_mud_top     = $(foreach c,SS FF TT,$(CLUSTER_VIEWS)/mud_cluster_$(c).lib)
 
 # stages and their scripts
-STAGES = 2_floorplan 3_place 4_cts 5_route
+STAGES = 2_floorplan 3_place 4_cts 5_route 5_1_eco
 SCRIPTS_2_floorplan = flow/common/setup.tcl flow/%/floorplan.tcl flow/%/pdn.tcl flow/scan/swap.tcl
 SCRIPTS_3_place     = flow/common/setup.tcl flow/%/place.tcl flow/common/place.tcl flow/scan/stitch.tcl
 SCRIPTS_4_cts       = flow/common/setup.tcl flow/%/cts.tcl flow/common/cts.tcl
 SCRIPTS_5_route     = flow/common/setup.tcl flow/%/route.tcl flow/common/route.tcl
+SCRIPTS_5_1_eco     = flow/common/setup.tcl flow/%/eco.tcl $(wildcard flow/common/eco.tcl)
+SCRIPTS_6_final     = flow/common/setup.tcl flow/common/final.tcl
 PREVIOUS_3_place = 2_floorplan
 PREVIOUS_4_cts   = 3_place
 PREVIOUS_5_route = 4_cts
+PREVIOUS_5_1_eco = 5_route
+PREVIOUS_6_final = 5_1_eco
+
+# GDS of the cells and blocks that each level places
+KIT_GDS = $(foreach v,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
+GDS_mud_cluster = $(KIT_GDS)
+GDS_mud_top     = $(KIT_GDS) $(BUILD)/mud_cluster/6_final.gds
 
 .SECONDARY:
 .PHONY: all synth floorplan place cts route views signoff early ci test check ir-trial pictures sources clean FORCE
@@ -64,7 +75,7 @@ $(BUILD)/%/stamps/$(1): $(BUILD)/%/$(2) $$$$(BLOCK_LEFS_$$$$*) $$$$(BLOCK_LIBS_$
 	@cmp -s $$@.new $$@ || mv $$@.new $$@; rm -f $$@.new
 endef
 $(eval $(call stage_stamp,2_floorplan,1_synth.v))
-$(foreach s,3_place 4_cts 5_route,$(eval $(call stage_stamp,$(s),$(PREVIOUS_$(s)).odb)))
+$(foreach s,3_place 4_cts 5_route 5_1_eco 6_final,$(eval $(call stage_stamp,$(s),$(PREVIOUS_$(s)).odb)))
 
 # environment of the layout sessions
 layout_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(THREADS) \
@@ -89,18 +100,35 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth | $(MACRO_LIBS)
 define layout_stage
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2) $(MACRO_LIBS) $(BLOCK_LIBS_$(1))
 	@mkdir -p $(BUILD)/$(1)/logs
-	$(call layout_env,$(1)) $(PNR) flow/$(1)/$(patsubst 2_%,%,$(patsubst 3_%,%,$(patsubst 4_%,%,$(patsubst 5_%,%,$(2))))).tcl \
+	$(call layout_env,$(1)) $(PNR) flow/$(1)/$(lastword $(subst _, ,$(2))).tcl \
 		2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
 endef
 $(foreach l,mud_cluster mud_top,$(foreach s,$(STAGES),$(eval $(call layout_stage,$(l),$(s)))))
 
-# cluster views for the top, one session a corner
-$(CLUSTER_VIEWS)/mud_cluster.lef: $(BUILD)/mud_cluster/$(VIEW_STAGE).odb flow/common/views.tcl constraints/mud_cluster.func.sdc
-	@mkdir -p $(@D) $(BUILD)/mud_cluster/logs
+# final stage: database, netlist and GDS
+define final_stage
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/6_final $(MACRO_LIBS) $(BLOCK_LIBS_$(1))
+	@mkdir -p $(BUILD)/$(1)/logs
+	$(call layout_env,$(1)) FLOW_FINAL_FROM=5_1_eco $(PNR) flow/common/final.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_final.log
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb scripts/stream_gds.py $(filter $(BUILD)/%,$(GDS_$(1)))
+	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(BUILD)/$(1)/6_final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(foreach f,$(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach v,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(v)_1x_220121a.lef) \
+		$(foreach m,$(MACROS_$(1)),$(KIT_LEF)/$(m).lef) $(BLOCK_LEFS_$(1)),--lef $(f)) \
+		$(foreach f,$(GDS_$(1)),--gds $(f)) --empty 'fakeram*' --empty 'fakeregfile*' --out $$@ \
+		2>&1 | tee $(BUILD)/$(1)/logs/6_final_gds.log
+endef
+$(foreach l,mud_cluster mud_top,$(eval $(call final_stage,$(l))))
+
+# hand-off views of each level, one session a corner
+define level_views
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/common/views.tcl constraints/$(1).func.sdc
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
 	for corner in slow fast typical; do \
-		$(call layout_env,mud_cluster) FLOW_CORNERS=$$corner FLOW_VIEW_STAGE=$(VIEW_STAGE) SDC_NO_DRIVERS=1 \
-		$(PNR) flow/common/views.tcl 2>&1 | tee $(BUILD)/mud_cluster/logs/views_$$corner.log || exit 1; \
+		$(call layout_env,$(1)) FLOW_CORNERS=$$$$corner FLOW_VIEW_STAGE=$(VIEW_STAGE) SDC_NO_DRIVERS=1 \
+		$(PNR) flow/common/views.tcl 2>&1 | tee $(BUILD)/$(1)/logs/views_$$$$corner.log || exit 1; \
 	done
+endef
+$(foreach l,mud_cluster mud_top,$(eval $(call level_views,$(l))))
 $(BLOCK_LIBS_mud_top): $(CLUSTER_VIEWS)/mud_cluster.lef
 
 # targets by level and stage
@@ -114,16 +142,23 @@ cluster-cts:       $(BUILD)/mud_cluster/4_cts.odb
 top-cts:           $(BUILD)/mud_top/4_cts.odb
 cluster-route:     $(BUILD)/mud_cluster/5_route.odb
 top-route:         $(BUILD)/mud_top/5_route.odb
-cluster-views:     $(CLUSTER_VIEWS)/mud_cluster.lef
+cluster-eco:       $(BUILD)/mud_cluster/5_1_eco.odb
+top-eco:           $(BUILD)/mud_top/5_1_eco.odb
+cluster-final:     $(BUILD)/mud_cluster/6_final.gds
+top-final:         $(BUILD)/mud_top/6_final.gds
+cluster-views:     $(CLUSTER_VIEWS)/mud_cluster.lef $(BUILD)/mud_cluster/6_final.gds
+top-views:         $(BUILD)/mud_top/views/mud_top.lef $(BUILD)/mud_top/6_final.gds
 .PHONY: cluster-synth top-synth cluster-floorplan top-floorplan cluster-place top-place cluster-cts top-cts \
-	cluster-route top-route cluster-views
+	cluster-route top-route cluster-eco top-eco cluster-final top-final cluster-views top-views
 
 synth:     cluster-synth top-synth
 floorplan: cluster-floorplan top-floorplan
 place:     cluster-place top-place
 cts:       cluster-cts top-cts
 route:     cluster-route top-route
-views:     cluster-views
+eco:       cluster-eco top-eco
+final:     cluster-final top-final
+views:     cluster-views top-views
 
 # floorplan and scan targets
 check: place
@@ -148,9 +183,15 @@ early: place
 	signoff run signoff/mud_cluster.toml --early $(BUILD)/mud_cluster/3_place.def
 	signoff run signoff/mud_top.toml --early $(BUILD)/mud_top/3_place.def
 
-signoff: route
-	signoff run signoff/mud_cluster.toml
-	signoff run signoff/mud_top.toml
+# whole sign-off of both levels, then the project's own checks
+# Every part runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_CHECKS ?= analysis netlist-sims equiv
+signoff: final views
+	status=0; \
+	signoff run signoff/mud_cluster.toml || status=1; \
+	signoff run signoff/mud_top.toml || status=1; \
+	$(MAKE) $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
 
 ci: route check early
 

@@ -24,6 +24,9 @@ filler_placement $fillers
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage 5_route
+# save before extraction, which drops the router's patches
 save_stage 5_route
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_route.spef
+read_spef $build/5_route.spef
+report_stage 5_route

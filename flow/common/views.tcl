@@ -1,4 +1,4 @@
-# Block views for the top
+# Hand-off views of a level
 
 source flow/common/setup.tcl
 set stage $::env(FLOW_VIEW_STAGE)
@@ -6,19 +6,27 @@ load_design $stage
 load_constraints [expr {$stage ni {2_floorplan 3_place}}]
 
 # extract the stage's parasitics
-if {$stage in {5_route 6_final}} {
+# Timing sees an extraction only once it is read back from SPEF.
+set corner [lindex $corners 0]
+set suffix [dict get $corner_libs $corner]
+set views $build/views
+file mkdir $views
+if {$stage in {5_route 5_1_eco 6_final}} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $views/${level}_$suffix.spef
+    read_spef $views/${level}_$suffix.spef
 } else {
     estimate_parasitics -placement
 }
 
 # write this session's corner
 # One corner a session, because a view written with several loaded takes the slow clock-to-output.
-set corner [lindex $corners 0]
-set suffix [dict get $corner_libs $corner]
-file mkdir $build/views
-write_timing_model -library_name ${level}_$suffix $build/views/${level}_$suffix.lib
+write_timing_model -library_name ${level}_$suffix $views/${level}_$suffix.lib
+
+# write the corner-free views once
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
+    write_verilog $views/$level.v
+    write_sdc -no_timestamp $views/$level.sdc
 }
 puts "views: $corner from $stage"
