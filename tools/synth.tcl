@@ -55,7 +55,8 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # A leakier twin counts as larger by this share, which holds SLVT near its 28% target.
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# keep the inner stages beside the netlist as hints for the equivalence check
+synthesize -effort $::env(SYNTH_EFFORT) -stages [file join [file dirname $netlist] stages]
 
 report_results > $reports/results.txt
 report_cell_usage -flat > $reports/cells.txt
