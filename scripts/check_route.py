@@ -29,17 +29,19 @@ def main():
     for level in ("mud_cluster", "mud_top"):
         reports = build / level / "reports"
 
-        # count router violations
-        drc = reports / "route_drc.rpt"
+        # count router violations of the last routing pass
+        drc = reports / "eco_drc.rpt"
+        if not drc.exists():
+            drc = reports / "route_drc.rpt"
         if not drc.exists():
             print(f"check_route: {level}: {drc} is missing")
             failures += 1
             continue
         violations = drc.read_text().count("violation type:")
 
-        # read routed setup and hold
-        setup = worst_slack(reports / "5_route.setup.rpt")
-        hold = worst_slack(reports / "5_route.hold.rpt")
+        # read setup and hold of the final database
+        setup = worst_slack(reports / "6_final.setup.rpt")
+        hold = worst_slack(reports / "6_final.hold.rpt")
         print(f"check_route: {level}: {violations} router violations, setup {setup:.1f} ps, hold {hold:.1f} ps")
 
         # fail on what the pending list does not name

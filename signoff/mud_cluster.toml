@@ -3,6 +3,9 @@
 include = "signoff/mud_cluster.limits.toml"
 design = "designs/mud_cluster.json"
 
+# The bench on four netlists of 96,000 cells runs past the default time-outs.
+patience = 3
+
 [files]
 synth = "build/mud_cluster/1_synth.v"
 def = "build/mud_cluster/6_final.def"
@@ -58,8 +61,14 @@ reason = "the layout swaps every DFFHQN flop for its SDFH twin after the floorpl
 # power at peak workload
 # Each memory draws the specification's full-access estimate, since its views carry no internal power.
 [power]
-workload = "test=workload,case=full41"
+workload = "test=workload,case=full41,verilator+quiet"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeregfile_64x64 = 2.0
+
+# unread ports
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tester holds test_mode high in both scan modes, but reset and clock-gate control use scan_en alone, so no logic reads it; the port stays so that the pin list is the interface specification's"
