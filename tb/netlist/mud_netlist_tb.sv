@@ -1,0 +1,659 @@
+// Netlist testbench for resets, MBIST and the TAP
+module mud_netlist_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h014;
+  localparam logic [11:0] ADDR_MBIST_CTRL = 12'h01C;
+  localparam logic [11:0] ADDR_MBIST_STATUS = 12'h020;
+  localparam logic [11:0] ADDR_FREE_SLOTS = 12'h028;
+  localparam logic [31:0] ID_VALUE = 32'h4D55_4401;
+  localparam logic [31:0] IDCODE_VALUE = 32'h14D5_5001;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // run options
+  string test_name = "reset";
+  string cluster_fault = "u_cluster1.g_state[1].u_dual.u_rf";
+  string top_fault = "u_out_buffer.g_ram[4].u_ram.u_ram";
+  string release_order = "minimum";
+  real core_period = 0.714;
+  real pclk_period = 10.0;
+  real tck_period = 20.0;
+  real time_limit_ns = 200000.0;
+
+  // verdict
+  int errors = 0;
+  string last_error = "";
+  bit finished = 0;
+
+  // clocks and resets
+  // The resets start high and fall before the first clock edge, so that the power-up assertion is an edge.
+  logic clk_core = 1'b0;
+  logic pclk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic presetn = 1'b1;
+  logic trst_n = 1'b1;
+
+  // ports
+  logic s_axis_smp_tready;
+  logic s_axis_chn_tready;
+  logic [255:0] m_axis_sym_tdata;
+  logic m_axis_sym_tvalid;
+  logic m_axis_sym_tlast;
+  logic [11:0] paddr;
+  logic psel;
+  logic penable;
+  logic pwrite;
+  logic [31:0] pwdata;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic irq;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+  logic [37:0] scan_out;
+
+  mud_top dut (
+    .clk_core          (clk_core),
+    .rst_core_n        (rst_core_n),
+    .s_axis_smp_tdata  (192'd0),
+    .s_axis_smp_tvalid (1'b0),
+    .s_axis_smp_tready (s_axis_smp_tready),
+    .s_axis_smp_tlast  (1'b0),
+    .s_axis_chn_tdata  (128'd0),
+    .s_axis_chn_tvalid (1'b0),
+    .s_axis_chn_tready (s_axis_chn_tready),
+    .s_axis_chn_tlast  (1'b0),
+    .m_axis_sym_tdata  (m_axis_sym_tdata),
+    .m_axis_sym_tvalid (m_axis_sym_tvalid),
+    .m_axis_sym_tready (1'b1),
+    .m_axis_sym_tlast  (m_axis_sym_tlast),
+    .pclk              (pclk),
+    .presetn           (presetn),
+    .paddr             (paddr),
+    .psel              (psel),
+    .penable           (penable),
+    .pwrite            (pwrite),
+    .pwdata            (pwdata),
+    .prdata            (prdata),
+    .pready            (pready),
+    .pslverr           (pslverr),
+    .irq               (irq),
+    .tck               (tck),
+    .trst_n            (trst_n),
+    .tms               (tms),
+    .tdi               (tdi),
+    .tdo               (tdo),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .scan_in           (38'd0),
+    .scan_out          (scan_out)
+  );
+
+  mud_tb_apb_master u_apb (
+    .pclk    (pclk),
+    .paddr   (paddr),
+    .psel    (psel),
+    .penable (penable),
+    .pwrite  (pwrite),
+    .pwdata  (pwdata),
+    .prdata  (prdata),
+    .pready  (pready),
+    .pslverr (pslverr)
+  );
+
+  // second device of the TAP chain
+  // Its TDI follows tdo 0.2 ns after the rising edge, as the clock-to-output time of a real part does.
+  logic chain_tdi;
+  logic chain_tdo;
+  assign #0.2 chain_tdi = tdo;
+
+  mud_tap_bypass u_next (
+    .tck    (tck),
+    .trst_n (trst_n),
+    .tms    (tms),
+    .tdi    (chain_tdi),
+    .tdo    (chain_tdo)
+  );
+
+  function automatic string now();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  task automatic note(input string text);
+    $display("%s %s: %s", now(), test_name, text);
+  endtask
+
+  task automatic fail(input string text);
+    errors++;
+    last_error = {now(), " ", text};
+    if (errors <= 20)
+      $display("%s %s: ERROR %s", now(), test_name, text);
+  endtask
+
+  // start the clocks with unrelated phases
+  initial begin
+    fork
+      begin
+        #0.101;
+        forever #(core_period / 2.0) clk_core = ~clk_core;
+      end
+      begin
+        #1.37;
+        forever #(pclk_period / 2.0) pclk = ~pclk;
+      end
+      begin
+        #3.91;
+        forever #(tck_period / 2.0) tck = ~tck;
+      end
+    join_none
+  end
+
+  // control outputs
+  // Each monitor is armed once its reset has been low for the cycles that the interface gives, and stays armed.
+  int core_low = 0;
+  int pclk_low = 0;
+  bit core_armed = 0;
+  bit apb_armed = 0;
+  bit tap_armed = 0;
+  int core_samples = 0;
+  int apb_samples = 0;
+  int tap_samples = 0;
+
+  always @(posedge clk_core) begin
+    core_low = rst_core_n ? 0 : core_low + 1;
+    if (core_low > 2) begin
+      core_armed = 1;
+      if ({s_axis_smp_tready, s_axis_chn_tready, m_axis_sym_tvalid} !== 3'b000)
+        fail($sformatf("smp tready %b, chn tready %b, sym tvalid %b in cycle %0d of rst_core_n",
+                       s_axis_smp_tready, s_axis_chn_tready, m_axis_sym_tvalid, core_low));
+    end
+    if (core_armed) begin
+      core_samples++;
+      if ($isunknown({s_axis_smp_tready, s_axis_chn_tready, m_axis_sym_tvalid}))
+        fail($sformatf("unknown stream control: smp tready %b, chn tready %b, sym tvalid %b",
+                       s_axis_smp_tready, s_axis_chn_tready, m_axis_sym_tvalid));
+    end
+  end
+
+  always @(posedge pclk) begin
+    pclk_low = presetn ? 0 : pclk_low + 1;
+    if (pclk_low > 3) begin
+      apb_armed = 1;
+      if ({pready, pslverr, irq} !== 3'b000)
+        fail($sformatf("pready %b, pslverr %b, irq %b in cycle %0d of presetn", pready, pslverr, irq, pclk_low));
+    end
+    if (apb_armed) begin
+      apb_samples++;
+      if ($isunknown({pready, pslverr, irq}))
+        fail($sformatf("unknown APB output: pready %b, pslverr %b, irq %b", pready, pslverr, irq));
+    end
+  end
+
+  // TDO is launched at the rising edge and read at the falling edge.
+  always @(negedge trst_n)
+    tap_armed = 1;
+
+  always @(negedge tck) begin
+    if (tap_armed) begin
+      tap_samples++;
+      if ($isunknown(tdo))
+        fail($sformatf("unknown tdo, trst_n %b", trst_n));
+    end
+  end
+
+  // resets
+  // Each is held for its minimum time and released a quarter period after an edge of its own clock.
+  task automatic reset_core(input int cycles);
+    @(posedge clk_core);
+    #(core_period / 4.0);
+    rst_core_n = 1'b0;
+    release_core(cycles);
+  endtask
+
+  task automatic release_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+    #(core_period / 4.0);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic reset_apb(input int cycles);
+    @(posedge pclk);
+    #(pclk_period / 4.0);
+    presetn = 1'b0;
+    u_apb.drop();
+    release_apb(cycles);
+  endtask
+
+  task automatic release_apb(input int cycles);
+    repeat (cycles) @(posedge pclk);
+    #(pclk_period / 4.0);
+    presetn = 1'b1;
+    u_apb.abandon = 0;
+  endtask
+
+  task automatic reset_tap(input int cycles);
+    @(posedge tck);
+    #(tck_period / 4.0);
+    trst_n = 1'b0;
+    release_tap(cycles);
+  endtask
+
+  task automatic release_tap(input int cycles);
+    repeat (cycles) @(posedge tck);
+    #(tck_period / 4.0);
+    trst_n = 1'b1;
+  endtask
+
+  // power-up: all three resets asserted together with the clocks running
+  // By default each is released after its minimum time, so rst_core_n rises first. With +release=core_last it
+  // waits for presetn, which leaves the APB bridge's pclk side reset before the core samples its request.
+  task automatic power_up();
+    #0.05;
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    trst_n = 1'b0;
+    fork
+      begin
+        if (release_order == "core_last")
+          wait (presetn);
+        release_core(16);
+      end
+      release_apb(4);
+      release_tap(1);
+    join
+    repeat (8) @(posedge pclk);
+    tap_modes(8'b0, 1);
+  endtask
+
+  // APB
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit done;
+    u_apb.access(1'b0, address, 32'h0, data, error, done);
+    if (!done)
+      fail($sformatf("APB read of %03h got no pready", address));
+    else if (error !== 1'b0)
+      fail($sformatf("APB read of %03h: pslverr %b", address, error));
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit error;
+    bit done;
+    u_apb.access(1'b1, address, data, ignored, error, done);
+    if (!done)
+      fail($sformatf("APB write of %03h got no pready", address));
+    else if (error !== 1'b0)
+      fail($sformatf("APB write of %03h: pslverr %b", address, error));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, data, value, mask));
+  endtask
+
+  // TAP
+  // TMS and TDI change at the falling edge. The detector's TDO is read at that falling edge, and the
+  // chain's TDO, which the second device launches at the falling edge, at the next rising edge.
+  task automatic tap_step(input bit mode, input bit data, output bit direct, output bit chained);
+    @(negedge tck);
+    direct = tdo;
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    chained = chain_tdo;
+  endtask
+
+  task automatic tap_modes(input logic [7:0] modes, input int count);
+    bit direct;
+    bit chained;
+    for (int i = 0; i < count; i++)
+      tap_step(modes[i], 1'b0, direct, chained);
+  endtask
+
+  // From Run-Test/Idle through a shift and back; bit 0 is shifted first.
+  task automatic tap_shift(input bit instruction, input logic [63:0] data_in, input int length,
+                           output logic [63:0] direct_out, output logic [63:0] chain_out);
+    bit direct;
+    bit chained;
+    if (instruction)
+      tap_modes(8'b0011, 4);
+    else
+      tap_modes(8'b001, 3);
+    direct_out = '0;
+    chain_out = '0;
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], direct, chained);
+      direct_out[i] = direct;
+      chain_out[i] = chained;
+    end
+    tap_modes(8'b01, 2);
+  endtask
+
+  task automatic tap_reset_by_tms();
+    tap_modes(8'b0_11111, 6);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] instruction);
+    logic [63:0] direct;
+    logic [63:0] chained;
+    tap_shift(1'b1, {60'd0, instruction}, 4, direct, chained);
+    if (direct[1:0] !== 2'b01)
+      fail($sformatf("instruction register captures %04b, expected xx01", direct[3:0]));
+  endtask
+
+  task automatic tap_status(output logic [11:0] status);
+    logic [63:0] direct;
+    logic [63:0] chained;
+    tap_shift(1'b0, 64'd0, 12, direct, chained);
+    status = direct[11:0];
+  endtask
+
+  task automatic tap_start_mbist();
+    logic [63:0] direct;
+    logic [63:0] chained;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift(1'b0, 64'd1, 1, direct, chained);
+    tap_instruction(IR_MBIST_STATUS);
+  endtask
+
+  // IDCODE from Test-Logic-Reset or Run-Test/Idle with the IDCODE instruction loaded
+  task automatic check_idcode(input string when);
+    logic [63:0] direct;
+    logic [63:0] chained;
+    bit seen;
+    tap_step(1'b0, 1'b0, seen, seen);
+    tap_shift(1'b0, 64'd0, 32, direct, chained);
+    if (direct[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %s reads %08h, expected %08h", when, direct[31:0], IDCODE_VALUE));
+    else
+      note($sformatf("IDCODE %08h %s", direct[31:0], when));
+  endtask
+
+  // MBIST
+  task automatic set_fault(input bit coupling, input string target);
+    if (coupling) begin
+      mud_macro_fault_pkg::kind = mud_macro_fault_pkg::FAULT_COUPLING;
+      mud_macro_fault_pkg::aggressor_address = 10;
+      mud_macro_fault_pkg::aggressor_rising = 1'b1;
+      mud_macro_fault_pkg::victim_address = 200;
+    end else begin
+      mud_macro_fault_pkg::kind = mud_macro_fault_pkg::FAULT_STUCK;
+      mud_macro_fault_pkg::victim_address = 33;
+    end
+    mud_macro_fault_pkg::target = target;
+    mud_macro_fault_pkg::victim_bit = 8'd37;
+    mud_macro_fault_pkg::victim_value = 1'b1;
+  endtask
+
+  // Poll MBIST_STATUS over APB until DONE; BUSY must come first and no result before DONE.
+  task automatic apb_mbist_wait(output logic [31:0] data, output bit seen_busy, output realtime busy_time);
+    int polls;
+    seen_busy = 0;
+    busy_time = 0;
+    polls = 0;
+    do begin
+      repeat (10) @(posedge pclk);
+      read_register(ADDR_MBIST_STATUS, data);
+      if (!data[2] && data[14:3] != 0)
+        fail($sformatf("MBIST_STATUS %08h shows a result before DONE", data));
+      if (data[1] && !seen_busy)
+        busy_time = $realtime;
+      seen_busy |= data[1];
+      polls++;
+    end while (!data[2] && polls < 400);
+  endtask
+
+  task automatic check_result(input logic [31:0] data, input bit seen_busy, input bit faulty, input logic [6:0] memory);
+    if (!seen_busy)
+      fail($sformatf("MBIST reached MBIST_STATUS %08h without BUSY seen", data));
+    if (!faulty && data[3:0] !== 4'b0100)
+      fail($sformatf("clean MBIST run ends with MBIST_STATUS %08h, expected DONE without FAIL", data));
+    else if (faulty && data[14:0] !== {memory, 8'h0C})
+      fail($sformatf("MBIST_STATUS %08h with a fault in memory %0d, expected DONE, FAIL and memory %0d",
+                     data, memory, memory));
+    else
+      note($sformatf("MBIST_STATUS %08h as expected", data));
+  endtask
+
+  task automatic apb_mbist(input bit faulty, input logic [6:0] memory);
+    logic [31:0] data;
+    bit seen_busy;
+    realtime start;
+    realtime busy_time;
+    start = $realtime;
+    write_register(ADDR_MBIST_CTRL, 32'h1);
+    apb_mbist_wait(data, seen_busy, busy_time);
+    note($sformatf("APB-started run busy %0.0f ns after the request, done %0.0f ns after it",
+                   busy_time - start, $realtime - start));
+    check_result(data, seen_busy, faulty, memory);
+    expect_register(ADDR_STATUS, faulty ? 32'h18 : 32'h08, 32'h18);
+    write_register(ADDR_STATUS, 32'h18);
+  endtask
+
+  task automatic tap_mbist(input bit faulty, input logic [6:0] memory);
+    logic [11:0] status;
+    logic [31:0] data;
+    bit seen_busy;
+    int polls;
+    tap_start_mbist();
+    seen_busy = 0;
+    polls = 0;
+    do begin
+      tap_status(status);
+      if (!status[2] && status[10:3] != 0)
+        fail($sformatf("TAP MBIST_STATUS %03h shows a result before DONE", status));
+      seen_busy |= status[1];
+      polls++;
+    end while (!status[2] && polls < 100);
+    if (faulty ? status[10:2] !== {memory, 2'b11} : status[3:2] !== 2'b01)
+      fail($sformatf("TAP MBIST_STATUS %03h after %0d polls, expected DONE%s", status, polls,
+                     faulty ? $sformatf(", FAIL and memory %0d", memory) : " without FAIL"));
+    else
+      note($sformatf("TAP MBIST_STATUS %03h after %0d polls", status, polls));
+    tap_reset_by_tms();
+    read_register(ADDR_MBIST_STATUS, data);
+    check_result(data, seen_busy, faulty, memory);
+    write_register(ADDR_STATUS, 32'h18);
+  endtask
+
+  // Start MBIST from the TAP, cut it while busy, and see BUSY fall within 1 us on APB with DONE low.
+  task automatic tap_mbist_abort(input bit by_trst);
+    logic [11:0] status;
+    logic [31:0] data;
+    int polls;
+    realtime cut;
+    tap_start_mbist();
+    polls = 0;
+    do begin
+      tap_status(status);
+      polls++;
+    end while (!status[1] && !status[2] && polls < 40);
+    if (!status[1])
+      fail($sformatf("TAP-started MBIST not busy after %0d polls, status %03h", polls, status));
+    cut = $realtime;
+    if (by_trst)
+      reset_tap(1);
+    else
+      tap_modes(8'b11111, 5);
+    polls = 0;
+    do begin
+      read_register(ADDR_MBIST_STATUS, data);
+      polls++;
+    end while (data[1] && polls < 100);
+    if (data[2:0] !== 3'b000)
+      fail($sformatf("MBIST_STATUS %08h after %s, expected PENDING, BUSY and DONE low", data,
+                     by_trst ? "trst_n" : "five TMS ones"));
+    else if ($realtime - cut > 1000.0)
+      fail($sformatf("BUSY fell %0.0f ns after the TAP reset, expected within 1 us", $realtime - cut));
+    else
+      note($sformatf("TAP-started run aborted by %s, BUSY low %0.0f ns later", by_trst ? "trst_n" : "five TMS ones",
+                     $realtime - cut));
+    tap_reset_by_tms();
+  endtask
+
+  // A run started from APB must reach DONE through TAP resets.
+  task automatic apb_mbist_through_tap_reset();
+    logic [31:0] data;
+    bit seen_busy;
+    realtime busy_time;
+    int polls;
+    write_register(ADDR_MBIST_CTRL, 32'h1);
+    polls = 0;
+    do begin
+      read_register(ADDR_MBIST_STATUS, data);
+      polls++;
+    end while (!data[1] && polls < 40);
+    if (!data[1])
+      fail($sformatf("APB-started MBIST not busy after %0d polls, MBIST_STATUS %08h", polls, data));
+    reset_tap(1);
+    tap_modes(8'b11111, 5);
+    tap_modes(8'b0, 1);
+    apb_mbist_wait(data, seen_busy, busy_time);
+    check_result(data, 1'b1, 1'b0, 7'd0);
+    write_register(ADDR_STATUS, 32'h18);
+  endtask
+
+  // tests
+
+  task automatic test_reset();
+    logic [31:0] data;
+    note("control outputs known after the power-up resets");
+    expect_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    expect_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF);
+    expect_register(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
+    expect_register(ADDR_MBIST_STATUS, 32'h0, 32'hFFFF_FFFF);
+    expect_register(ADDR_FREE_SLOTS, 32'd64, 32'hFFFF_FFFF);
+    check_idcode("after power-up");
+
+    note("detection enabled, then all three resets again at their minimum lengths");
+    write_register(ADDR_CTRL, 32'h1);
+    repeat (40) @(posedge clk_core);
+    if (s_axis_chn_tready !== 1'b1)
+      fail($sformatf("channel tready %b with DET_EN set and every slot free", s_axis_chn_tready));
+    fork
+      reset_tap(1);
+      reset_apb(4);
+      reset_core(16);
+    join
+    repeat (8) @(posedge pclk);
+    expect_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF);
+    expect_register(ADDR_MBIST_STATUS, 32'h0, 32'hFFFF_FFFF);
+    check_idcode("after the second reset");
+
+    note("presetn alone and trst_n alone");
+    reset_apb(4);
+    repeat (8) @(posedge pclk);
+    read_register(ADDR_ID, data);
+    reset_tap(1);
+    check_idcode("after trst_n alone");
+    repeat (200) @(posedge clk_core);
+    note($sformatf("m_axis_sym_tlast %b with tvalid %b; tlast and the data buses are not checked",
+                   m_axis_sym_tlast, m_axis_sym_tvalid));
+  endtask
+
+  task automatic test_mbist();
+    note("MBIST from APB, clean");
+    apb_mbist(1'b0, 7'd0);
+    note($sformatf("MBIST from APB with a stuck-at cell in memory 31 (%s)", cluster_fault));
+    set_fault(1'b0, cluster_fault);
+    apb_mbist(1'b1, 7'd31);
+    note($sformatf("MBIST from the TAP with a coupling fault in memory 76 (%s)", top_fault));
+    set_fault(1'b1, top_fault);
+    tap_mbist(1'b1, 7'd76);
+    mud_macro_fault_pkg::kind = mud_macro_fault_pkg::FAULT_NONE;
+    note("MBIST from the TAP, clean");
+    tap_mbist(1'b0, 7'd0);
+  endtask
+
+  task automatic test_tap();
+    logic [63:0] direct;
+    logic [63:0] chained;
+    bit seen;
+
+    note("IDCODE with TMS from the first tck edge after trst_n");
+    reset_tap(1);
+    check_idcode("read from the tck cycle after trst_n");
+    tap_instruction(IR_BYPASS);
+    tap_shift(1'b0, 64'h00B5, 9, direct, chained);
+    if (direct[8:0] !== 9'h16A)
+      fail($sformatf("BYPASS returns %03h for 0B5, expected 16A", direct[8:0]));
+    tap_reset_by_tms();
+
+    note("two-device chain: this TAP, then a bypass-only device");
+    reset_tap(1);
+    tap_step(1'b0, 1'b0, seen, seen);
+    tap_shift(1'b0, 64'hA5, 41, direct, chained);
+    if (chained[0] !== 1'b0 || chained[32:1] !== IDCODE_VALUE || chained[40:33] !== 8'hA5)
+      fail($sformatf("chain after reset shifts out bypass %b, IDCODE %08h, then %02h; expected 0, %08h, A5",
+                     chained[0], chained[32:1], chained[40:33], IDCODE_VALUE));
+    else
+      note($sformatf("chain reads IDCODE %08h behind the second device's bypass bit", chained[32:1]));
+    tap_shift(1'b1, {58'd0, IR_IDCODE, 2'b11}, 6, direct, chained);
+    if (chained[5:0] !== 6'b0101_01)
+      fail($sformatf("chain captures instructions %06b, expected 010101", chained[5:0]));
+    tap_shift(1'b0, 64'h3C, 41, direct, chained);
+    if (chained[0] !== 1'b0 || chained[32:1] !== IDCODE_VALUE || chained[40:33] !== 8'h3C)
+      fail($sformatf("chain with IDCODE and BYPASS loaded shifts out %b, %08h, %02h", chained[0], chained[32:1],
+                     chained[40:33]));
+    else
+      note("chain reads IDCODE again with both instructions loaded");
+    tap_reset_by_tms();
+
+    note("TAP-started MBIST aborted by five TMS ones, then by trst_n");
+    tap_mbist_abort(1'b0);
+    tap_mbist_abort(1'b1);
+    note("TAP-started MBIST to the end after the aborts");
+    tap_mbist(1'b0, 7'd0);
+
+    note("APB-started MBIST through trst_n and five TMS ones");
+    apb_mbist_through_tap_reset();
+  endtask
+
+  // run the test that the plusargs name
+  initial begin
+    string text;
+    if ($value$plusargs("test=%s", text))
+      test_name = text;
+    void'($value$plusargs("cluster_fault=%s", cluster_fault));
+    void'($value$plusargs("top_fault=%s", top_fault));
+    void'($value$plusargs("release=%s", release_order));
+    note("power-up resets");
+    fork
+      begin
+        #(time_limit_ns);
+        fail($sformatf("time limit of %0.0f ns reached", time_limit_ns));
+        finished = 1;
+      end
+      begin
+        power_up();
+        case (test_name)
+          "reset": test_reset();
+          "mbist": test_mbist();
+          "tap": test_tap();
+          default: fail({"unknown test ", test_name});
+        endcase
+        finished = 1;
+      end
+    join_any
+    note($sformatf("%0d clk_core, %0d pclk and %0d tck samples of the control outputs checked",
+                   core_samples, apb_samples, tap_samples));
+    if (errors == 0) begin
+      $display("NETLIST PASS %s", test_name);
+      $finish(0);
+    end
+    note({"last error at ", last_error});
+    $fatal(1, "NETLIST FAIL %s: %0d errors", test_name, errors);
+  end
+
+endmodule
