@@ -43,12 +43,14 @@ Run every command from the repository root.
    * - ``python3 -m model.gen_cases``
      - Writes every case into ``tests/cases/`` (about 5 s). Name cases to
        write only those, and give ``--out DIR`` to write elsewhere. It prints
-       the saturation counts of ``edges``.
+       the saturation counts of ``edges`` and the shifts ``t`` of
+       ``zero_rho``.
    * - ``python3 -m model.detector tests/cases/basic ...``
      - Reads each case folder, runs the model on its inputs and compares the
        result with its ``sym.hex``. It ends with ``N passed, M failed``.
    * - ``python3 -m model.reference``
-     - Prints the error figures of this document (about 25 s).
+     - Prints the error figures of this document (about 30 s). Give
+       ``--part layers`` for the table of layers far apart alone.
 
 The generator uses fixed seeds and the standard library's random numbers, so
 it rewrites the committed files byte for byte. After a change to the model,
@@ -168,8 +170,13 @@ and ``GAMMA`` is 128 (``gamma`` of one). SNR is per antenna and per layer,
      - Channel columns below 16 and full-scale samples on a sparse channel,
        so that every saturation of the solve is reached, listed below
      - 108 kB
+   * - ``zero_rho``
+     - 96 subcarriers (2 bundles), 1 symbol, 1 slot
+     - 16-QAM, no noise, deviation 450 (largest coefficient near 1,500),
+       ``RHO`` of ``0x001F0000``
+     - 54 kB
 
-All six cases take 2.2 MB.
+All seven cases take 2.3 MB.
 
 In ``scales`` each bundle has a ``RHO`` of its own, written before its header.
 
@@ -238,15 +245,22 @@ are written before the header of bundle 2.
        its own in each cluster and layer.
      - ``0x00090800`` (16), 255, 16
    * - 3
-     - As bundle 2 with levels 32767, -32768, -32767 and 2047, so that
-       stored coefficients saturate and ``s_u`` reaches 5.
+     - As bundle 2 with levels 32767, -32768, -32767 and 2047, taken by
+       ``u div 2`` in every cluster, so that stored coefficients saturate,
+       ``s_u`` reaches 5 and layers 6 and 7 are 2^5 below the others in every
+       cluster.
      - As bundle 2
 
 ``NOISE_VAR`` equal to ``rho`` puts ``s_b`` near 0.8 * 2^16, so ``z`` stays
 inside its range in solve 1 and crosses it in solve 2, once the duals have
-grown with ``GAMMA`` near 2. The generator counts every saturation of the
-model's run and fails unless each quantity below saturates in both
-directions.
+grown with ``GAMMA`` near 2. Full-scale samples that the channel cannot
+explain saturate ``m''`` long before ``x``, because ``t`` follows the channel.
+``x`` and ``z`` therefore reach their limits on layers 6 and 7 of bundle 3,
+which are weak in every cluster and so keep 5 more bits of ``m''`` range. One
+is even and one odd, so both halves of the vector unit's pairs and of the
+fusion node's are driven to the limits.
+The generator counts every saturation of the model's run and fails unless
+each quantity below saturates in both directions.
 
 .. list-table::
    :header-rows: 1
@@ -258,27 +272,32 @@ directions.
      - 32
      - 0
    * - matched filter ``m''``
-     - 1,533
-     - 758
+     - 3,049
+     - 3,095
    * - ``q``
-     - 1,176
-     - 1,176
+     - 1,678
+     - 1,702
    * - ``x``
-     - 9,452
-     - 9,575
+     - 1,525
+     - 1,367
    * - ``x`` beyond twice its range
-     - 8,123
-     - 8,146
+     - 1,310
+     - 1,135
    * - ``z``
-     - 570
-     - 590
+     - 82
+     - 62
    * - ``lambda``
-     - 3,996
-     - 4,004
+     - 2,258
+     - 2,214
 
 The line for ``x`` beyond twice its range counts the values that the vector
 unit's first rounding stage must saturate itself, because its 14-bit half
 value would otherwise wrap.
+
+In ``zero_rho`` the mantissa of ``RHO`` is zero and its exponent is 31, so
+``rho`` is zero. A ``rho`` term of ``t`` taken from the exponent alone would be
+``15 - s_max``, and the generator fails unless that exceeds every cluster's
+``t``, so the case catches a term taken for a zero mantissa.
 
 Error figures
 -------------
@@ -305,82 +324,82 @@ estimates.
    * - QPSK
      - -5
      - 8000
-     - -43.7
+     - -50.3
      - -11.9, -11.9, -12.6
      - 1.1e-4, 1.1e-4, 0
    * - QPSK
      - 0
      - 8000
-     - -42.5
+     - -49.5
      - -16.7, -16.7, -17.6
      - 0, 0, 0
    * - 16-QAM
      - 0
      - 8000
-     - -42.5
+     - -49.4
      - -16.7, -16.7, -17.6
-     - 4.2e-3, 4.4e-3, 1.8e-3
+     - 4.5e-3, 4.5e-3, 1.8e-3
    * - 16-QAM
      - 5
      - 8000
-     - -42.0
+     - -49.1
      - -21.6, -21.6, -22.6
      - 0, 0, 0
    * - 64-QAM
      - 5
      - 8000
-     - -42.0
+     - -49.0
      - -21.6, -21.6, -22.6
-     - 1.7e-2, 1.6e-2, 7.8e-3
+     - 1.6e-2, 1.6e-2, 7.8e-3
    * - 64-QAM
      - 10
      - 8000
-     - -41.9
-     - -26.4, -26.5, -27.6
+     - -49.0
+     - -26.5, -26.5, -27.6
      - 0, 0, 0
    * - 256-QAM
      - 10
      - 8000
-     - -41.9
-     - -26.4, -26.5, -27.6
-     - 4.4e-2, 4.0e-2, 1.8e-2
+     - -48.9
+     - -26.5, -26.5, -27.6
+     - 3.9e-2, 4.0e-2, 1.8e-2
    * - 256-QAM
      - 15
      - 8000
-     - -42.0
-     - -30.9, -31.2, -32.5
-     - 3.3e-4, 1.1e-4, 0
+     - -49.0
+     - -31.1, -31.2, -32.5
+     - 2.2e-4, 1.1e-4, 0
    * - 256-QAM
      - 20
      - 8000
-     - -41.9
-     - -34.4, -35.3, -37.5
+     - -48.9
+     - -35.1, -35.3, -37.5
      - 0, 0, 0
    * - 256-QAM
      - 30
      - 8000
-     - -41.8
-     - -37.7, -39.8, -47.2
+     - -48.9
+     - -39.4, -39.8, -47.2
      - 0, 0, 0
    * - 256-QAM
      - 30
      - 4000
-     - -41.5
-     - -37.5, -39.5, -46.2
+     - -48.9
+     - -39.2, -39.5, -46.2
      - 0, 0, 0
    * - 256-QAM
      - 30
      - 12000
-     - -46.7
-     - -39.1, -39.9, -47.3
+     - -50.1
+     - -39.5, -39.9, -47.3
      - 0, 0, 0
 
-The fixed-point error is about -42 dB at every SNR, and most of it is the
+The fixed-point error is about -49 dB at every SNR, and most of it is the
 rounding of the matched filter's output ``m''``. Its shift ``t`` follows the
-strongest layer's ``s_u``, so the error no longer depends on the channel's
-level, apart from the steps of ``s_u`` (-41.5 dB at a deviation of 4000 and
--46.7 dB at 12000). At 15 dB SNR 256-QAM has an SER of 3.3e-4 against 1.1e-4
-in the floating-point ADMM, and at 30 dB it loses 2 dB of EVM.
+row bound of the Gram matrix, so the error does not depend on the channel's
+level, apart from the steps of that bound (-50.1 dB at a deviation of 12000).
+At 15 dB SNR 256-QAM has an SER of 2.2e-4 against 1.1e-4 in the
+floating-point ADMM, and at 30 dB it loses 0.4 dB of EVM.
 
 On the ``scales`` case the figures are taken per bundle, and for bundles 2 and
 3 also for the strong layer 0 and the weak layer 1 alone.
@@ -393,13 +412,13 @@ On the ``scales`` case the figures are taken per bundle, and for bundles 2 and
      - EVM fixed, float ADMM, MMSE (dB)
      - SER fixed, float ADMM, MMSE
    * - 0
-     - -40.6
-     - -25.0, -25.2, -39.3
-     - 1.3e-1, 1.1e-1, 0
+     - -48.4
+     - -25.2, -25.2, -39.3
+     - 1.1e-1, 1.1e-1, 0
    * - 1
-     - -37.7
-     - -24.6, -24.7, -39.1
-     - 1.3e-1, 1.2e-1, 0
+     - -46.6
+     - -24.7, -24.7, -39.1
+     - 1.2e-1, 1.2e-1, 0
    * - 2
      - -38.6
      - -27.6, -27.9, -39.9
@@ -434,6 +453,70 @@ weak layer's per-cluster Gram diagonal that layer reaches only 7/8 of its
 value after three solves. The weak layer's fixed-point error of about -31 dB
 is again mostly the matched filter's rounding, because that layer's part of
 the samples is only about 6 LSB.
+
+Layers far apart
+~~~~~~~~~~~~~~~~
+
+``python3 -m model.reference --part layers`` detects 24 Rayleigh bundles in
+which layer ``u`` lies ``29 u / 7`` dB below layer 0, scaled so that the
+largest coefficient part is 30,000. Symbols are 256-QAM, the SNR is 30 dB per
+antenna on layer 0, and ``rho`` is drawn 20 to 30 dB below the mean layer
+power for each bundle. A layer's SNR is the inverse of the mean squared error
+of its estimates after division by the layer gain. The loss is the model's
+SNR below that of the floating-point ADMM. The middle column was taken with
+the same command on a model that uses a fixed margin, ``t = s_max + 9``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Floating-point ADMM (dB)
+     - Loss with ``t = s_max + 9`` (dB)
+     - Loss with the row bound (dB)
+   * - 0
+     - 45.7
+     - 3.2
+     - 1.1
+   * - 1
+     - 41.4
+     - 3.4
+     - 0.6
+   * - 2
+     - 37.3
+     - 4.2
+     - 0.5
+   * - 3
+     - 33.2
+     - 4.1
+     - 0.3
+   * - 4
+     - 29.1
+     - 3.9
+     - 0.4
+   * - 5
+     - 24.9
+     - 3.8
+     - 0.2
+   * - 6
+     - 19.6
+     - 2.7
+     - 0.2
+   * - 7
+     - 12.1
+     - 1.1
+     - 0.2
+
+The row bound gives these channels a ``t`` mostly three below ``s_max + 9``,
+and the loss of every layer falls below 1.2 dB. Layer 0 keeps a loss of
+about 1 dB because its floating-point SNR of 45.7 dB lies near the
+fixed-point error of -49 dB.
+
+The command's second line repeats the run with cluster 3 2^9 weaker than the
+others under the same ``rho``. Layers 6 and 7 then lose 3.5 and 2.3 dB (4.6
+and 2.8 dB with the fixed margin), and the other layers lose nothing. This
+loss does not come from ``m''``: the ``rho`` term of ``q`` saturates in
+cluster 3 (5,752 of its 36,864 values of ``q``), because
+``rho`` is far above that cluster's weak layers.
 
 Interpretations
 ---------------

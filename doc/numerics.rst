@@ -245,27 +245,59 @@ Matched filter
 
 ``m'_u = sum over a of conj(H'[a,u]) * y[a]`` is exact, and the stored value is
 ``m''_u = sat12(round(m'_u * 2^-t))``. The shift ``t`` is kept per cluster and
-bundle slot and is formed once the slot's eight ``s_u`` and its ``RHO`` are
-known. With ``s_max`` the largest ``s_u`` of the slot,
+bundle slot. The inversion engine forms it from the Gram matrix, the eight
+``s_u`` and ``RHO`` once the last Gram element is out, and writes it with
+``E``. With ``s_max`` the largest ``s_u`` of the slot, the row bound is
 
-``t = min(31, max(s_max + 9, bitlen(RHO_MANT) + RHO_EXP - s_max - 16))``,
+``S = max over u of (sum over v of floor((|Re G'[u,v]| + |Im G'[u,v]|) * 2^(s_v - s_max)))``
 
-which lies from -1 to 31 (6 bits signed). The first term ties the LSB of
-``m''`` to the strongest layer, which sets the level of the samples, so the
-LSB stays near the share of the sample quantization in ``m'`` and weak layers
-lose little. A shift per layer would need a shifter in every lane. The second
-term holds the ``rho`` term of ``q`` in range in a cluster whose channel is far
-weaker than ``rho``, such as a cluster 2^9 below the others under a common
-``rho``. When ``RHO_MANT`` is zero there is no ``rho`` term, and ``t`` is
-``min(31, s_max + 9)`` whatever ``RHO_EXP`` holds.
+(32 bits unsigned, with ``G'[v,u]`` read as the conjugate of ``G'[u,v]``).
+With ``n = bitlen(S)``, and ``k`` equal to 1 when ``16 S >= 13 * 2^n`` and to 0
+otherwise,
 
-The margins were chosen with ``python3 -m model.reference`` and the
-``full41`` and ``scales`` cases. A margin of 9 is the smallest that saturates
-no ``m''`` in ``full41``, whose channels fill the whole 16-bit range (8
-saturates 11 of 124,416 values). Without the second term, 5,343 of the 24,576
-``q`` values of ``scales`` saturate, and with 19 in place of 16 in that term,
-967 still do. With the values above, no ``m''``, ``q`` or ``x`` saturates in
-either case.
+``t = min(31, max(-1, n + s_max - 19 + k, bitlen(RHO_MANT) + RHO_EXP - s_max - 16))``,
+
+where the last term is taken only when ``RHO_MANT`` is not zero. ``t`` lies
+from -1 to 31 (6 bits signed). A shift per layer would need a shifter in
+every lane.
+
+The first term keeps ``m''`` in range for every noise-free subcarrier,
+whatever the channel and however its layers are correlated. Without noise,
+``y[a] = sum over v of H'[a,v] * 2^(s_v) * x_v / 256``, so
+``m'_u = sum over v of G'[u,v] * 2^(s_v) * x_v / 256``. A real or imaginary
+part of a symbol of 256-QAM or a smaller order is at most 15/sqrt(170) = 1.1504,
+so both parts of ``m'_u`` are at most ``1.1504 * (S + 8) * 2^(s_max - 8)``,
+where the 8 covers the floors of ``S``. Divided by ``2^t``, the bound must
+stay below 2047.5 to round into range. It is
+
+* below ``(0.935 + 9.2 * 2^-n) * 2048`` when ``k`` is 0, because ``S`` is then
+  below ``13/16 * 2^n``, and so in range for ``n`` of 8 or more, and
+* below ``(0.576 + 4.6 * 2^-n) * 2048`` when ``k`` is 1, and so in range for
+  ``n`` of 4 or more.
+
+A smaller ``n`` gives a first term of -6 or less, so ``t`` is -1 and the bound
+stays below 40. The bound puts every layer at a corner of its
+constellation with every phase aligned, so measured values stay well below it,
+and this slack covers the noise and the rounding of the samples and
+coefficients. The largest ``m''`` reaches 0.61 of full scale in ``full41``,
+whose coefficients fill the whole 16-bit range, and 0.54 to 0.56 in the
+Rayleigh cases ``basic``, ``slots`` and ``rho_change``. No ``m''``, ``q`` or
+``x`` saturates in any case but ``edges``, nor in the runs behind the error
+figures of *Bit-accurate model and test cases*, except for ``q`` in the
+weak cluster of its section *Layers far apart*.
+
+The LSB of ``m''`` thus follows the level that the channel can give the
+samples, not the largest coefficient alone. Against a fixed margin of
+``s_max + 9``, a Rayleigh channel with eight equal layers mostly gets a ``t``
+two lower, and a channel whose weaker layers add little to the samples (as in
+*Layers far apart*) mostly three lower. ``full41`` keeps ``s_max + 9``.
+
+The second term holds the ``rho`` term of ``q`` in range in a cluster whose
+channel is far weaker than ``rho``, such as a cluster 2^9 below the others
+under a common ``rho``. Without it, 5,812 of the 24,576 ``q`` values of
+``scales`` saturate, and with 19 in place of 16, 968 still do. When
+``RHO_MANT`` is zero there is no ``rho`` term, and the second term is not
+taken whatever ``RHO_EXP`` holds.
 
 Local solve
 -----------

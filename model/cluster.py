@@ -7,8 +7,9 @@ import sys
 SWEEP_FRACTION = 15
 WORD_MAX = (1 << 23) - 1
 RECIPROCAL_FLOOR = 1 << (2 * SWEEP_FRACTION - 23)
-FILTER_MARGIN = 9
+BOUND_OFFSET = 19
 RHO_MARGIN = 16
+FILTER_SHIFT_MIN = -1
 FILTER_SHIFT_MAX = 31
 
 
@@ -198,11 +199,28 @@ def invert_bundle(rows, shifts, rho_mant, rho_exp):
 
 # Detection steps
 
-def filter_shift(shifts, rho_mant, rho_exp):
+def filter_bound(matrix, shifts):
+    """Largest row sum of |Re G'| + |Im G'| weighted by 2^(s_v - s_max), each term floored."""
+    largest = max(shifts)
+    sums = [0] * 8
+    for u in range(8):
+        for v in range(u, 8):
+            magnitude = abs(matrix[u, v][0]) + abs(matrix[u, v][1])
+            sums[u] += magnitude >> (largest - shifts[v])
+            if v != u:
+                sums[v] += magnitude >> (largest - shifts[u])
+    return max(sums)
+
+
+def filter_shift(matrix, shifts, rho_mant, rho_exp):
     """Return the matched-filter shift t of one cluster and bundle slot."""
-    channel = max(shifts) + FILTER_MARGIN
+    bound = filter_bound(matrix, shifts)
+    length = bitlen(bound)
+    # Take one more bit when the bound's leading bits are 13/16 or more.
+    upper = 1 if 16 * bound >= 13 << length else 0
+    channel = max(FILTER_SHIFT_MIN, length + max(shifts) - BOUND_OFFSET + upper)
     if rho_mant == 0:
-        return min(FILTER_SHIFT_MAX, channel)
+        return channel
     penalty = bitlen(rho_mant) + rho_exp - max(shifts) - RHO_MARGIN
     return min(FILTER_SHIFT_MAX, max(channel, penalty))
 

@@ -89,7 +89,7 @@ class Bundle:
             self.shifts.append(shifts)
             self.inverse.append(inverse)
             self.exponent.append(exponent)
-            self.filter_shift.append(cluster.filter_shift(shifts, rho_mant, rho_exp))
+            self.filter_shift.append(cluster.filter_shift(cluster.gram(rows), shifts, rho_mant, rho_exp))
             dias.append(dia)
 
         self.dia = dias

@@ -15,6 +15,7 @@ CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file_
 
 COEFF_LIMIT = 32767
 SAMPLE_LIMIT = 2047
+ZERO_RHO = 0x001F0000
 
 
 # Constellations
@@ -262,12 +263,15 @@ def set_column(channel, c, u, column):
         channel[16 * c + a][u] = column[a]
 
 
-def sparse_channel(levels):
-    """Layer u on antennas u and u+8 of every cluster alone, with the given coefficient levels"""
+def sparse_channel(levels, by_layer=False):
+    """Layer u on antennas u and u+8 of every cluster alone, with the given coefficient levels
+
+    Layer u of cluster c takes level (c + u) mod 4, or level u div 2 in every cluster with by_layer.
+    """
     channel = [[(0, 0)] * top.LAYERS for _ in range(64)]
     for c in range(top.CLUSTERS):
         for u in range(top.LAYERS):
-            level = levels[(c + u) % 4]
+            level = levels[u // 2 if by_layer else (c + u) % 4]
             channel[16 * c + u][u] = (level, 0)
             channel[16 * c + u + 8][u] = (0, level)
     return channel
@@ -307,8 +311,10 @@ def case_edges():
     # Drive bundles 2 and 3 with full-scale samples that their sparse channel cannot explain.
     # NOISE_VAR equal to rho keeps s_b near 0.8 * 2^16, so z stays in range in solve 1 and
     # crosses the limit in solve 2, once the duals have grown.
+    # Give bundle 3 its levels by layer, so that layers 6 and 7 are weak in every cluster
+    # and keep the m'' range that x and z need to reach their limits in both lanes of a pair.
     channels.append(sparse_channel([2047, -2048, 4095, -4096]))
-    channels.append(sparse_channel([32767, -32768, -32767, 2047]))
+    channels.append(sparse_channel([32767, -32768, -32767, 2047], by_layer=True))
     rho_weak = 0.05
     rho_strong = 16.0
     noise_vars = [0.1, 0.1, rho_strong, rho_strong]
@@ -338,6 +344,27 @@ def case_edges():
             samples = sparse_samples(channels[b], directions)
         case.smp.extend(sample_beats(samples))
     return case
+
+
+def case_zero_rho():
+    case = Case("zero_rho", 107, 96, 1)
+    deviation = 450.0
+    case.regs = start_writes(96, 1, ZERO_RHO, 128)
+    channels = [rayleigh_channel(case.rng, [deviation] * 4) for _ in range(case.bundles)]
+    case.add_slot(channels, [0.0] * case.bundles, 16)
+    return case
+
+
+def unused_rho_terms(case):
+    """Matched-filter shifts of every bundle and cluster, with the rho term that RHO_EXP alone would give"""
+    slots = detector.load_channel(case.regs, case.chn, detector.Status())
+    shifts = []
+    for slot in slots:
+        for bundle in slot["bundles"]:
+            for c in range(top.CLUSTERS):
+                rho_term = bundle.rho_exp - max(bundle.shifts[c]) - cluster.RHO_MARGIN
+                shifts.append((bundle.filter_shift[c], rho_term))
+    return shifts
 
 
 def late_write_effect(case, outputs):
@@ -396,6 +423,7 @@ CASES = {
     "scales": case_scales,
     "rho_change": case_rho_change,
     "edges": case_edges,
+    "zero_rho": case_zero_rho,
 }
 
 
@@ -456,6 +484,14 @@ def main():
                 for quantity in ["H'"] + wanted)), flush=True)
             if any(counts[quantity, sign] == 0 for quantity in wanted for sign in "+-"):
                 print("case %s: a limit is not reached" % name)
+                return 1
+        if name == "zero_rho":
+            # Check that a rho term taken from RHO_EXP alone would raise every t.
+            shifts = unused_rho_terms(case)
+            print("case %s: t and unused rho term per bundle and cluster: %s" % (
+                name, " ".join("%d/%d" % pair for pair in shifts)), flush=True)
+            if any(t >= rho_term for t, rho_term in shifts):
+                print("case %s: a rho term would not raise t" % name)
                 return 1
         sizes = write_case(case, outputs, os.path.join(arguments.out, name))
         print("case %s: %d output beats, %d bytes" % (name, len(outputs), sum(sizes.values())), flush=True)

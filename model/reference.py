@@ -169,6 +169,52 @@ def measure_case(name):
     return tallies
 
 
+def spread_channel(rng, layer_db, cluster_db, peak):
+    """Rayleigh channel with layer and cluster powers in dB below the strongest, scaled to a largest part of peak"""
+    channel = [[None] * top.LAYERS for _ in range(64)]
+    for a in range(64):
+        for u in range(top.LAYERS):
+            deviation = 10 ** (-(layer_db[u] + cluster_db[a // 16]) / 20)
+            channel[a][u] = (rng.gauss(0.0, deviation), rng.gauss(0.0, deviation))
+    largest = max(max(abs(part) for part in value) for row in channel for value in row)
+    return [[(round(re * peak / largest), round(im * peak / largest)) for re, im in row] for row in channel]
+
+
+def measure_layers(cluster_db, bundles, seed, order=256, peak=30000, snr_db=30.0):
+    """Per-layer SNR of the model and of floating-point ADMM for layers 0 to 29 dB apart
+
+    The SNR is per antenna on the strongest layer, and rho is drawn 20 to
+    30 dB below the mean layer power for every bundle.
+    """
+    rng = gen_cases.random.Random(seed)
+    layer_db = [29.0 * u / (top.LAYERS - 1) for u in range(top.LAYERS)]
+    norm = gen_cases.qam_norm(order)
+    errors = {"fixed": np.zeros(top.LAYERS), "float": np.zeros(top.LAYERS)}
+    count = 0
+    for _ in range(bundles):
+        channel = spread_channel(rng, layer_db, cluster_db, peak)
+        strongest = np.mean([abs(complex(*channel[a][0])) ** 2 for a in range(64)]) / 65536.0
+        noise_var = strongest * 10 ** (-snr_db / 10)
+        mean_power = np.mean([abs(complex(*value)) ** 2 for row in channel for value in row]) * 16 / 65536.0
+        rho = gen_cases.rho_register(mean_power * 10 ** (-rng.uniform(20.0, 30.0) / 10))
+        coeffs = [[channel[a][u] for a in range(64)] for u in range(top.LAYERS)]
+        bundle = detector.Bundle(coeffs, round(noise_var * 256), rho & 0xFFF, rho >> 16, 128)
+        matrix = channel_matrix(coeffs)
+        float_gains = gains_of(matrix, noise_var)
+        fixed_gains = np.array(bundle.gains) / 65536.0
+        for _ in range(top.BUNDLE_SUBCARRIERS):
+            sent = [gen_cases.random_symbol(rng, order) for _ in range(top.LAYERS)]
+            samples = gen_cases.receive(rng, channel, sent, order, noise_var)
+            y = np.array([complex(*value) for value in samples])
+            symbols = np.array([complex(*level) for level in sent]) / norm
+            fixed = np.array([complex(*v) for v in bundle.detect(samples)]) / 256.0 / fixed_gains
+            admm_z = admm(matrix, y, noise_var, rho_of(bundle.rho_mant, bundle.rho_exp), 1.0) / float_gains
+            errors["fixed"] += np.abs(fixed - symbols) ** 2
+            errors["float"] += np.abs(admm_z - symbols) ** 2
+            count += 1
+    return {name: -10 * np.log10(total / count) for name, total in errors.items()}
+
+
 def format_row(label, snr, deviation, row):
     return "%-17s %6s %6s %9.1f %9.1f %9.1f %9.1f %10.2e %10.2e %10.2e" % (
         label, snr, deviation, row["fixed_float_db"], row["evm_fixed_db"], row["evm_float_db"], row["evm_mmse_db"],
@@ -179,17 +225,29 @@ def main():
     parser = argparse.ArgumentParser(description="Error of the bit-accurate model against floating point")
     parser.add_argument("--bundles", type=int, default=24, help="random bundles per SNR point")
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--part", choices=["all", "sweep", "scales", "layers"], default="all",
+                        help="print one table only")
     arguments = parser.parse_args()
+
+    if arguments.part in ("all", "layers"):
+        print("layers 0 to 29 dB apart, per-layer SNR in dB (float ADMM / fixed / loss)", flush=True)
+        for label, cluster_db in [("equal clusters", (0, 0, 0, 0)), ("cluster 3 2^-9", (0, 0, 0, 54.19))]:
+            snr = measure_layers(cluster_db, arguments.bundles, arguments.seed)
+            print("%-17s %s" % (label, " ".join("%5.1f/%5.1f/%4.1f" % (a, b, a - b)
+                                                 for a, b in zip(snr["float"], snr["fixed"]))), flush=True)
+        if arguments.part == "layers":
+            return 0
 
     print("%-17s %6s %6s %9s %9s %9s %9s %10s %10s %10s" % (
         "case", "SNR dB", "H dev", "fix-flt", "EVM fix", "EVM flt", "EVM mmse", "SER fix", "SER flt", "SER mmse"))
-    for label, snr, deviation in SWEEP:
+    for label, snr, deviation in SWEEP if arguments.part in ("all", "sweep") else []:
         tally = measure_sweep(ORDERS[label], snr, deviation, arguments.bundles, arguments.seed)
         print(format_row(label, "%.0f" % snr, "%.0f" % deviation, tally.row()), flush=True)
 
-    print("scales case, detecting the generated streams", flush=True)
-    for label, tally in measure_case("scales").items():
-        print(format_row("scales " + label, "-", "-", tally.row()), flush=True)
+    if arguments.part in ("all", "scales"):
+        print("scales case, detecting the generated streams", flush=True)
+        for label, tally in measure_case("scales").items():
+            print(format_row("scales " + label, "-", "-", tally.row()), flush=True)
     return 0
 
 
