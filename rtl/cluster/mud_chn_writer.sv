@@ -15,7 +15,6 @@ module mud_chn_writer (
   output logic         bundle_valid,
   output logic [5:0]   bundle_slot,
   output logic [39:0]  bundle_shifts,
-  output logic [5:0]   bundle_filter_shift,
   output logic [16:0]  bundle_rho,
   output logic [7:0]   bundle_gamma,
   output logic         write_request,
@@ -41,14 +40,7 @@ module mud_chn_writer (
   logic signed [4:0]   raw_shift;
   logic        [16:0]  hold_rho;
   logic        [7:0]   hold_gamma;
-  logic        [5:0]   hold_rho_size;
-  logic        [3:0]   mantissa_bits;
   logic        [34:0]  collected_shifts;
-  logic signed [4:0]   largest_shift;
-  logic signed [4:0]   bundle_largest;
-  logic signed [6:0]   channel_term;
-  logic signed [6:0]   penalty_term;
-  logic signed [6:0]   chosen_shift;
   logic                collect_clk;
   logic                round_active;
   logic        [1:0]   round_quarter;
@@ -132,26 +124,14 @@ module mud_chn_writer (
     end
   end
 
-  // Take the penalty snapshot at the header, with bitlen(RHO_MANT) + RHO_EXP
-  always_comb begin
-    mantissa_bits = '0;
-    for (int bit_index = 0; bit_index < 12; bit_index++) begin
-      if (header_rho[bit_index]) begin
-        mantissa_bits = 4'(bit_index + 1);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (beat_valid && beat_header) begin
       hold_rho <= header_rho;
       hold_gamma <= header_gamma;
-      // A zero mantissa is no rho at all, so its exponent must not raise t.
-      hold_rho_size <= (mantissa_bits == 4'd0) ? 6'd0 : 6'(mantissa_bits) + 6'(header_rho[16:12]);
     end
   end
 
-  // Collect the layer shifts and their largest
+  // Collect the layer shifts
   mud_clock_gate u_collect_gate (
     .clk    (clk),
     .en     (raw_valid),
@@ -161,15 +141,7 @@ module mud_chn_writer (
 
   always_ff @(posedge collect_clk) begin
     collected_shifts <= {raw_shift, collected_shifts[34:5]};
-    largest_shift <= bundle_largest;
   end
-
-  assign bundle_largest = ((raw_layer == 3'd0) || (raw_shift > largest_shift)) ? raw_shift : largest_shift;
-
-  // Form t = min(31, max(s_max + 9, bitlen(RHO_MANT) + RHO_EXP - s_max - 16))
-  assign channel_term = 7'(bundle_largest) + 7'sd9;
-  assign penalty_term = $signed({1'b0, hold_rho_size}) - 7'(bundle_largest) - 7'sd16;
-  assign chosen_shift = (penalty_term > channel_term) ? penalty_term : channel_term;
 
   // Write the slot parameters after the last layer of the bundle
   always_ff @(posedge clk) begin
@@ -183,7 +155,6 @@ module mud_chn_writer (
   always_ff @(posedge clk) begin
     bundle_slot <= raw_slot;
     bundle_shifts <= {raw_shift, collected_shifts};
-    bundle_filter_shift <= (chosen_shift > 7'sd31) ? 6'd31 : chosen_shift[5:0];
     bundle_rho <= hold_rho;
     bundle_gamma <= hold_gamma;
   end

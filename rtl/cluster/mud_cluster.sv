@@ -83,7 +83,6 @@ module mud_cluster (
   logic         bundle_valid;
   logic [5:0]   bundle_slot;
   logic [39:0]  bundle_shifts;
-  logic [5:0]   bundle_filter_shift;
   logic [16:0]  bundle_rho;
   logic [7:0]   bundle_gamma;
   logic         writer_request;
@@ -122,6 +121,7 @@ module mud_cluster (
   logic         engine_exp_valid;
   logic [5:0]   engine_exp_slot;
   logic [5:0]   engine_exp_value;
+  logic [5:0]   engine_exp_filter_shift;
   logic         engine_dia_valid;
   logic [5:0]   engine_dia_slot;
   logic [2:0]   engine_dia_layer;
@@ -286,7 +286,6 @@ module mud_cluster (
     .bundle_valid (bundle_valid),
     .bundle_slot  (bundle_slot),
     .bundle_shifts(bundle_shifts),
-    .bundle_filter_shift(bundle_filter_shift),
     .bundle_rho   (bundle_rho),
     .bundle_gamma (bundle_gamma),
     .write_request(writer_request),
@@ -300,23 +299,23 @@ module mud_cluster (
 
   // Slot parameters
   mud_slot_params u_slot_params (
-    .clk                (clk),
-    .scan_en            (scan_en),
-    .bundle_valid       (bundle_valid),
-    .bundle_slot        (bundle_slot),
-    .bundle_shifts      (bundle_shifts),
-    .bundle_filter_shift(bundle_filter_shift),
-    .bundle_rho         (bundle_rho),
-    .bundle_gamma       (bundle_gamma),
-    .exponent_valid     (engine_exp_valid),
-    .exponent_slot      (engine_exp_slot),
-    .exponent_value     (engine_exp_value),
-    .read_slot          (param_slot),
-    .read_shifts        (param_shifts),
-    .read_filter_shift  (param_filter_shift),
-    .read_exponent      (param_exponent),
-    .read_rho           (param_rho),
-    .read_gamma         (param_gamma)
+    .clk                  (clk),
+    .scan_en              (scan_en),
+    .bundle_valid         (bundle_valid),
+    .bundle_slot          (bundle_slot),
+    .bundle_shifts        (bundle_shifts),
+    .bundle_rho           (bundle_rho),
+    .bundle_gamma         (bundle_gamma),
+    .exponent_valid       (engine_exp_valid),
+    .exponent_slot        (engine_exp_slot),
+    .exponent_value       (engine_exp_value),
+    .exponent_filter_shift(engine_exp_filter_shift),
+    .read_slot            (param_slot),
+    .read_shifts          (param_shifts),
+    .read_filter_shift    (param_filter_shift),
+    .read_exponent        (param_exponent),
+    .read_rho             (param_rho),
+    .read_gamma           (param_gamma)
   );
 
   // Inversion queue
@@ -361,6 +360,7 @@ module mud_cluster (
     .exp_valid   (engine_exp_valid),
     .exp_slot    (engine_exp_slot),
     .exp_value   (engine_exp_value),
+    .exp_filter_shift(engine_exp_filter_shift),
     .dia_valid   (engine_dia_valid),
     .dia_slot    (engine_dia_slot),
     .dia_layer   (engine_dia_layer),

@@ -26,6 +26,7 @@ module mud_inv_engine (
   output logic         exp_valid,
   output logic [5:0]   exp_slot,
   output logic [5:0]   exp_value,
+  output logic [5:0]   exp_filter_shift,
 
   output logic         dia_valid,
   output logic [5:0]   dia_slot,
@@ -129,6 +130,28 @@ module mud_inv_engine (
       end
     end
     return size;
+  endfunction
+
+  function automatic logic signed [4:0] larger(input logic signed [4:0] first, input logic signed [4:0] second);
+    return (first > second) ? first : second;
+  endfunction
+
+  // Bit length of the filter bound, and whether its top four bits reach 13
+  function automatic logic [6:0] bound_length(input logic [31:0] value);
+    logic [5:0] size;
+    logic       upper;
+    size = 6'd0;
+    upper = 1'b0;
+    for (int b = 3; b < 32; b++) begin
+      if (value[b]) begin
+        size = 6'(b + 1);
+        upper = value[b -: 4] >= 4'd13;
+      end
+    end
+    if (size == 6'd0) begin
+      size = 6'(bit_length({25'd0, value[2:0]}));
+    end
+    return {upper, size};
   endfunction
 
   function automatic logic [4:0] bit_length(input logic [27:0] value);
@@ -447,6 +470,146 @@ module mud_inv_engine (
     end else begin
       diagonal_valid <= {diagonal_valid[2:0], gram_out_valid && gram_diagonal};
       offdiagonal_valid <= gram_out_valid && !gram_diagonal;
+    end
+  end
+
+  // Matched-filter shift t from the largest row sum of |Re G'| + |Im G'|,
+  // each element weighted by 2^(s_v - s_max) and floored
+  logic [3:0][4:0]    pair_largest;
+  logic signed [4:0]  largest_shift;
+  logic [3:0]         bound_valid;
+  logic [2:0]         bound_row [0:2];
+  logic [2:0]         bound_column [0:3];
+  logic [3:1]         bound_diagonal;
+  logic [27:0]        bound_re;
+  logic [27:0]        bound_im;
+  logic [28:0]        bound_sum;
+  logic [3:0]         row_drop;
+  logic [3:0]         column_drop;
+  logic [28:0]        row_term;
+  logic [28:0]        column_term;
+  logic               bound_update_valid;
+  logic [2:0]         bound_update_row;
+  logic [28:0]        bound_update_term;
+  logic [28:0]        mirror_term;
+  logic [31:0]        bound_update_operand;
+  logic [2:0]         bound_index;
+  logic [31:0]        bound_next;
+  logic [31:0]        row_bound [0:7];
+  logic               bound_written_valid;
+  logic [31:0]        bound_written;
+  logic [31:0]        bound_largest;
+  logic [6:0]         bound_size;
+  logic signed [7:0]  channel_shift;
+  logic signed [7:0]  rho_shift_term;
+  logic               rho_present;
+  logic [5:0]         filter_shift;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      pair_largest[p] <= larger($signed(shifts[10*p +: 5]), $signed(shifts[10*p + 5 +: 5]));
+    end
+    largest_shift <= larger(larger($signed(pair_largest[0]), $signed(pair_largest[1])),
+                            larger($signed(pair_largest[2]), $signed(pair_largest[3])));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bound_valid <= 4'd0;
+      bound_update_valid <= 1'b0;
+      bound_written_valid <= 1'b0;
+    end else begin
+      bound_valid <= {bound_valid[2:0], gram_out_valid};
+      bound_update_valid <= bound_valid[2] || (bound_valid[3] && !bound_diagonal[3]);
+      bound_written_valid <= bound_update_valid;
+    end
+  end
+
+  // Take the magnitudes, their sum, then the two weighted terms
+  always_ff @(posedge clk) begin
+    bound_row[0] <= gram_out_pair[5:3];
+    bound_column[0] <= gram_out_pair[2:0];
+    bound_re <= gram_re[28] ? 28'(-gram_re) : gram_re[27:0];
+    bound_im <= gram_im[28] ? 28'(-gram_im) : gram_im[27:0];
+  end
+
+  always_ff @(posedge clk) begin
+    bound_row[1] <= bound_row[0];
+    bound_column[1] <= bound_column[0];
+    bound_diagonal[1] <= bound_row[0] == bound_column[0];
+    bound_sum <= {1'b0, bound_re} + {1'b0, bound_im};
+    row_drop <= 4'(largest_shift - $signed(shifts[5*bound_column[0] +: 5]));
+    column_drop <= 4'(largest_shift - $signed(shifts[5*bound_row[0] +: 5]));
+  end
+
+  always_ff @(posedge clk) begin
+    bound_row[2] <= bound_row[1];
+    bound_column[2] <= bound_column[1];
+    bound_column[3] <= bound_column[2];
+    bound_diagonal[2] <= bound_diagonal[1];
+    bound_diagonal[3] <= bound_diagonal[2];
+    row_term <= bound_sum >> row_drop;
+    column_term <= bound_sum >> column_drop;
+  end
+
+  // Add the term to its row, then the mirrored term to the column's row. Gram
+  // elements come at least four cycles apart, so one adder serves both.
+  assign bound_index = bound_valid[2] ? bound_row[2] : bound_column[3];
+
+  always_ff @(posedge clk) begin
+    bound_update_row <= bound_index;
+    bound_update_operand <= row_bound[bound_index];
+    if (bound_valid[2]) begin
+      bound_update_term <= row_term;
+      mirror_term <= column_term;
+    end else begin
+      bound_update_term <= mirror_term;
+    end
+  end
+
+  // A Gram element within three cycles of the last would read a row before its update.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(gram_out_valid && (bound_valid[1:0] != 2'd0)));
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 8; r++) begin
+      if (start && start_ready) begin
+        row_bound[r] <= 32'd0;
+      end else if (bound_update_valid && bound_update_row == 3'(r)) begin
+        row_bound[r] <= bound_next;
+      end
+    end
+  end
+
+  assign bound_next = bound_update_operand + 32'(bound_update_term);
+
+  // Keep the largest sum written. Row sums only grow, so this is the largest
+  // final row sum once the last Gram element is in.
+  always_ff @(posedge clk) begin
+    bound_written <= bound_next;
+    if (start && start_ready) begin
+      bound_largest <= 32'd0;
+    end else if (bound_written_valid && (bound_written > bound_largest)) begin
+      bound_largest <= bound_written;
+    end
+    bound_size <= bound_length(bound_largest);
+  end
+
+  // Form t = max(length + s_max - 19 + upper, -1), then the rho term and the limit 31
+  always_ff @(posedge clk) begin
+    channel_shift <= 8'(bound_size[5:0]) + 8'(largest_shift) - 8'sd19 + 8'(bound_size[6]);
+    rho_shift_term <= 8'(rho_length) - 8'(largest_shift) - 8'sd16;
+    rho_present <= rho_mant != 12'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rho_present && rho_shift_term > 8'sd31) begin
+      filter_shift <= 6'd31;
+    end else if (rho_present && rho_shift_term > channel_shift && rho_shift_term > -8'sd1) begin
+      filter_shift <= rho_shift_term[5:0];
+    end else if (channel_shift > -8'sd1) begin
+      filter_shift <= channel_shift[5:0];
+    end else begin
+      filter_shift <= 6'h3F;
     end
   end
 
@@ -979,6 +1142,7 @@ module mud_inv_engine (
   assign inv_wr_row = first_index[1:0];
   assign exp_slot = slot;
   assign exp_value = exponent;
+  assign exp_filter_shift = filter_shift;
   assign done_slot = slot;
 
   // Sequence the bundle

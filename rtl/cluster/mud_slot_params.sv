@@ -6,12 +6,12 @@ module mud_slot_params (
   input  logic        bundle_valid,
   input  logic [5:0]  bundle_slot,
   input  logic [39:0] bundle_shifts,
-  input  logic [5:0]  bundle_filter_shift,
   input  logic [16:0] bundle_rho,
   input  logic [7:0]  bundle_gamma,
   input  logic        exponent_valid,
   input  logic [5:0]  exponent_slot,
   input  logic [5:0]  exponent_value,
+  input  logic [5:0]  exponent_filter_shift,
   input  logic [5:0]  read_slot,
   output logic [39:0] read_shifts,
   output logic [5:0]  read_filter_shift,
@@ -20,16 +20,17 @@ module mud_slot_params (
   output logic [7:0]  read_gamma
 );
 
-  logic [70:0] bundle_entry [64];
-  logic [5:0]  exponent_entry [64];
-  logic [70:0] bundle_read;
+  logic [64:0] bundle_entry [64];
+  logic [11:0] exponent_entry [64];
+  logic [64:0] bundle_read;
+  logic [11:0] exponent_read;
 
   // Store each slot behind two clock gates, one per writer
   for (genvar slot = 0; slot < 64; slot++) begin : g_slot
     logic bundle_clk;
     logic exponent_clk;
-    logic [70:0] stored_bundle;
-    logic [5:0]  stored_exponent;
+    logic [64:0] stored_bundle;
+    logic [11:0] stored_exponent;
 
     mud_clock_gate u_bundle_gate (
       .clk    (clk),
@@ -39,7 +40,7 @@ module mud_slot_params (
     );
 
     always_ff @(posedge bundle_clk) begin
-      stored_bundle <= {bundle_gamma, bundle_rho, bundle_filter_shift, bundle_shifts};
+      stored_bundle <= {bundle_gamma, bundle_rho, bundle_shifts};
     end
 
     mud_clock_gate u_exponent_gate (
@@ -50,7 +51,7 @@ module mud_slot_params (
     );
 
     always_ff @(posedge exponent_clk) begin
-      stored_exponent <= exponent_value;
+      stored_exponent <= {exponent_filter_shift, exponent_value};
     end
 
     assign bundle_entry[slot] = stored_bundle;
@@ -59,10 +60,11 @@ module mud_slot_params (
 
   // Read one slot
   assign bundle_read = bundle_entry[read_slot];
+  assign exponent_read = exponent_entry[read_slot];
   assign read_shifts = bundle_read[39:0];
-  assign read_filter_shift = bundle_read[45:40];
-  assign read_rho = bundle_read[62:46];
-  assign read_gamma = bundle_read[70:63];
-  assign read_exponent = exponent_entry[read_slot];
+  assign read_rho = bundle_read[56:40];
+  assign read_gamma = bundle_read[64:57];
+  assign read_exponent = exponent_read[5:0];
+  assign read_filter_shift = exponent_read[11:6];
 
 endmodule
