@@ -316,6 +316,9 @@ Where requests meet
        the reset of the registers; read data of such an access is undefined.
    * - An APB access, and ``presetn``
      - The access takes effect fully or not at all, and gets no ``pready``.
+       The core takes no access from the moment ``presetn`` is asserted until
+       the ``pclk`` domain has left reset, so the resets can be released in
+       any order, at power-up too.
 
 Registers
 ---------

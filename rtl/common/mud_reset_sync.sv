@@ -3,7 +3,8 @@
 module mud_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
-  output logic rst_n
+  output logic rst_n,
+  output logic released
 );
 
   logic [1:0] release_stage;
@@ -24,5 +25,9 @@ module mud_reset_sync (
   end
 
   assign rst_n = align_stage[1];
+
+  // Tell other domains that this one has left reset; the flag drops with the
+  // asynchronous assertion, before any register of the domain is cleared.
+  assign released = release_stage[1];
 
 endmodule

@@ -3,6 +3,7 @@
 module mud_apb_bridge (
   input  logic        pclk,
   input  logic        prst_n,
+  input  logic        preleased,
   input  logic [11:0] paddr,
   input  logic        psel,
   input  logic        penable,
@@ -33,6 +34,7 @@ module mud_apb_bridge (
   logic        request;
   logic        acknowledge;
   logic        request_q;
+  logic        pclk_live;
   logic        acknowledge_q;
   logic        answer;
   logic [11:0] hold_addr;
@@ -104,13 +106,25 @@ module mud_apb_bridge (
     .q     (request_q)
   );
 
+  // Take requests only while the pclk side is out of reset. Its request
+  // register is cleared only a few pclk edges into presetn, so at power-up the
+  // core could otherwise act on a request that no master made.
+  mud_sync2 #(
+    .WIDTH (1)
+  ) u_live_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (preleased),
+    .q     (pclk_live)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_access <= 1'b0;
       answer <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      reg_access <= request_q && !acknowledge && !reg_access && !answer;
+      reg_access <= request_q && pclk_live && !acknowledge && !reg_access && !answer;
       answer <= reg_access;
       if (answer)
         acknowledge <= 1'b1;

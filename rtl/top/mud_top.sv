@@ -55,6 +55,7 @@ module mud_top (
 
   logic                   core_reset_n;
   logic                   apb_reset_n;
+  logic                   apb_released;
   logic [RESET_STAGES-1:0] top_reset_stage;
   logic [3:0][RESET_STAGES-1:0] cluster_reset_stage;
   logic                   rst_n;
@@ -62,13 +63,15 @@ module mud_top (
   mud_reset_sync u_core_reset (
     .clk         (clk),
     .rst_async_n (rst_core_n),
-    .rst_n       (core_reset_n)
+    .rst_n       (core_reset_n),
+    .released    ()
   );
 
   mud_reset_sync u_apb_reset (
     .clk         (pclk),
     .rst_async_n (presetn),
-    .rst_n       (apb_reset_n)
+    .rst_n       (apb_reset_n),
+    .released    (apb_released)
   );
 
   // Give the top and every cluster the same number of stages, so that all
@@ -342,6 +345,7 @@ module mud_top (
   mud_apb_bridge u_apb_bridge (
     .pclk      (pclk),
     .prst_n    (apb_reset_n),
+    .preleased (apb_released),
     .paddr     (paddr),
     .psel      (psel),
     .penable   (penable),
