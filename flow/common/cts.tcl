@@ -16,7 +16,12 @@ estimate_parasitics -placement
 # repair setup, then hold
 detailed_placement
 repair_timing -setup -repair_tns 100
+# Hold buffers take no SLVT, which would only add leakage and count against the SLVT share.
+set barred [get_lib_cells -quiet -filter "dont_use == 1" */*_ASAP7_75t_SL]
+set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $barred
 detailed_placement
 check_placement
 

@@ -6,7 +6,12 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+# Hold buffers take no SLVT, which would only add leakage and count against the SLVT share.
+set barred [get_lib_cells -quiet -filter "dont_use == 1" */*_ASAP7_75t_SL]
+set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $barred
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
@@ -26,7 +31,12 @@ check_placement
 
 # save before extraction, which drops the router's patches
 save_stage 5_route
+
+# time on extracted wires
+# Each corner reads the one extraction, because the kit has a single set of RC rules.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_route.spef
-read_spef $build/5_route.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/5_route.spef
+}
 report_stage 5_route

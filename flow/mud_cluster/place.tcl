@@ -9,5 +9,8 @@ set place_density 0.72
 set pin_script flow/mud_cluster/pins.tcl
 set scan_chains {{clk_core 0 8}}
 set scan_sync_pattern *sync*.first*
+set test_ports {scan_en test_mode}
+set edge_registers 1
+set edge_skip_ports {clk_core test_mode}
 
 source flow/common/place.tcl

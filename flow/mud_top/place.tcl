@@ -9,5 +9,8 @@ set place_density 0.60
 set pin_script flow/mud_top/pins.tcl
 set scan_chains {{clk_core 32 4} {pclk 36 1} {tck 37 1}}
 set scan_sync_pattern *sync*.first*
+set test_ports {scan_en test_mode}
+set edge_registers 0
+set edge_skip_ports {}
 
 source flow/common/place.tcl
