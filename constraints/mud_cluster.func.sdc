@@ -43,5 +43,7 @@ set_output_delay {*}$clock -min 0.0 $data_outputs
 
 # scan_out only shifts, so functional mode does not time it; shift mode does.
 set_false_path -to [get_ports scan_out*]
-# scan_in reaches only SI pins, which functional mode holds off through scan_en; shift mode times it.
-set_false_path -from [get_ports scan_in*]
+# scan_in reaches only SI pins, which functional mode holds off through scan_en, so only its setup is
+# left to shift mode. Its hold check stays, with the same zero minimum delay as in shift mode, so that
+# the layout's hold repair, which runs in this mode, pads the first flop of each chain.
+set_false_path -setup -from [get_ports scan_in*]
