@@ -72,8 +72,11 @@ puts "memories: [llength $buffers] 256x64, [llength $gains] 64x256"
 # place the output buffer south-east of the center
 # Two rows of three, a mirrored pair around a pin channel and one memory facing the east lane, which leaves
 # 10 um beside the east clusters for their pins and the symbols on their way to the east edge.
+# The rows stand 2.16 um apart, because the lowest pin of each memory sits 48 nm above its edge and a
+# wire to it breaks M4 spacing to a memory that abuts from below.
 set buffer_width 16.72
 set buffer_height 42.0
+set row_gap 2.16
 set pin_channel 10.0
 set lane 10.5
 set center_band 10.0
@@ -81,7 +84,7 @@ set x_right [expr {$east_x - $lane}]
 set x_left [expr {$x_right - 3 * $buffer_width - $pin_channel - 2.0}]
 for {set i 0} {$i < [llength $buffers]} {incr i} {
     set column [expr {$i % 3}]
-    set y [expr {$center_y - $center_band - (1 + $i / 3) * $buffer_height}]
+    set y [expr {$center_y - $center_band - (1 + $i / 3) * $buffer_height - ($i / 3) * $row_gap}]
     switch $column {
         0 { place_macro -macro_name [lindex $buffers $i] -location [list $x_left $y] -orientation MY }
         1 { place_macro -macro_name [lindex $buffers $i] -location [list [expr {$x_left + $buffer_width + $pin_channel}] $y] -orientation R0 }
@@ -90,7 +93,7 @@ for {set i 0} {$i < [llength $buffers]} {incr i} {
 }
 set buffer_channels {}
 foreach row {0 1} {
-    set y [expr {$center_y - $center_band - (1 + $row) * $buffer_height}]
+    set y [expr {$center_y - $center_band - (1 + $row) * $buffer_height - $row * $row_gap}]
     lappend buffer_channels [list [expr {$x_left + $buffer_width}] $y [expr {$x_left + $buffer_width + $pin_channel}] [expr {$y + $buffer_height}]]
 }
 

@@ -33,7 +33,9 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # reach the clusters' M6 pins from M7
-define_pdn_grid -name clusters -voltage_domains CORE -macro -cells mud_cluster
+# A spine strap that straddles a cluster's north or south edge is cut at the cluster's side, and its end
+# would stand too close to the cluster's M6 obstruction, so such ends keep 0.2 um away.
+define_pdn_grid -name clusters -voltage_domains CORE -macro -cells mud_cluster -halo {0.2 0.0 0.2 0.0}
 add_pdn_connect -grid clusters -layers {M6 M7} -cut_pitch 0.078
 
 # reach the memories
