@@ -1,8 +1,14 @@
-# ECO on the routed database
+# Cluster ECO
 
 source flow/common/setup.tcl
 load_design 5_route
-load_constraints 1
-run_hook eco
 
-save_stage 5_1_eco
+set top_layer M6
+set setup_margin 6.0
+set hold_margin 3.0
+set vt_swap_margin 25.0
+set slvt_target 0.27
+set test_ports {scan_en test_mode}
+set eco_rounds 4
+
+source flow/common/eco.tcl
