@@ -2,6 +2,9 @@
 
 set block [ord::get_db_block]
 set spef $build/5_1_eco.spef
+
+# drop the router report of an earlier ECO, which the routed gate would read
+file delete -force $reports/eco_drc.rpt
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # time on extracted wires

@@ -2,7 +2,6 @@
 
 source flow/common/setup.tcl
 load_design $::env(FLOW_FINAL_FROM)
-load_constraints 1
 
 # check the routed database
 global_connect
@@ -16,9 +15,13 @@ if {$unplaced > 0} {
 save_stage 6_final
 write_verilog $build/6_final.v
 
-# report on extracted wires
-# Timing sees an extraction only once it is read back from SPEF.
+# time on extracted wires
+# The port reference registers depend on the wires when the SDC is read, so the extraction comes first,
+# as in sign-off. Every corner reads the one extraction, because the kit has a single set of RC rules.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/6_final.spef
+}
+load_constraints 1
 report_stage 6_final

@@ -3,10 +3,10 @@
 source flow/common/setup.tcl
 set stage $::env(FLOW_VIEW_STAGE)
 load_design $stage
-load_constraints [expr {$stage ni {2_floorplan 3_place}}]
 
 # extract the stage's parasitics
-# Timing sees an extraction only once it is read back from SPEF.
+# Timing sees an extraction only once it is read back from SPEF, and the SDC is read after it, as in
+# sign-off, because the port reference registers depend on the wires.
 set corner [lindex $corners 0]
 set suffix [dict get $corner_libs $corner]
 set views $build/views
@@ -14,8 +14,10 @@ file mkdir $views
 if {$stage in {5_route 5_1_eco 6_final}} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $views/${level}_$suffix.spef
-    read_spef $views/${level}_$suffix.spef
+    read_spef -corner $corner $views/${level}_$suffix.spef
+    load_constraints 1
 } else {
+    load_constraints 0
     estimate_parasitics -placement
 }
 
