@@ -1,8 +1,10 @@
 # Cluster power grid
 
 # size the grid
-# The pitches come from the IR trial on the empty floorplan (runs/ir_trial.rst).
-set m5_pitch 2.7
+# The M6 pitch comes from the IR trial on the empty floorplan (runs/ir_trial.rst). M5 is denser than that
+# trial asked for, because the SRAMs' clock buffers draw their current through the few M2 to M5 via stacks
+# beside each memory (runs/first_full_pass.rst).
+set m5_pitch 1.8
 set m6_pitch 5.4
 
 # connect the supplies
