@@ -28,6 +28,7 @@ module mud_tb;
   // run options
   string test_name = "normal";
   string case_name = "basic";
+  string case_list [$];
   int seed = 1;
   int repeats = 1;
   real core_period = 0.714;
@@ -648,6 +649,54 @@ module mud_tb;
     u_tap.reset_by_tms();
   endtask
 
+  // Shift 9 bits through the data register and expect BYPASS: a captured zero, then TDI a bit late.
+  task automatic expect_bypass(input string when);
+    logic [63:0] data;
+    u_tap.shift(1'b0, 64'h00B5, 9, data);
+    if (data[8:0] !== 9'h16A)
+      fail($sformatf("data register %s returns %03h for 0B5, expected BYPASS (16A)", when, data[8:0]));
+  endtask
+
+  // Stay in Run-Test/Idle, where TDO must be zero.
+  task automatic expect_idle_tdo(input int cycles, input string when);
+    bit seen;
+    bit high = 0;
+    for (int i = 0; i < cycles; i++) begin
+      u_tap.step(1'b0, 1'b0, seen);
+      if (i > 0 && seen !== 1'b0)
+        high = 1;
+    end
+    if (high)
+      fail($sformatf("TDO not zero in Run-Test/Idle %s", when));
+  endtask
+
+  // capture without shift, EXTEST, SAMPLE and TDO outside the shift states
+  task automatic check_tap_paths();
+    logic [63:0] data;
+
+    // Capture-IR straight to Exit1-IR: Update-IR loads the captured 0101, which selects BYPASS.
+    u_tap.steps(16'b011011, 6);
+    expect_bypass("after an instruction update with no shift");
+    expect_idle_tdo(4, "after a BYPASS shift");
+
+    // Capture-DR straight to Exit1-DR changes nothing.
+    u_tap.steps(16'b01101, 5);
+    expect_bypass("after a data update with no shift");
+
+    // EXTEST and SAMPLE have no register of their own.
+    u_tap.shift(1'b1, 64'h0, 4, data);
+    expect_bypass("under EXTEST (0000)");
+    u_tap.shift(1'b1, 64'h2, 4, data);
+    expect_bypass("under SAMPLE (0010)");
+    u_tap.shift(1'b1, 64'hB, 4, data);
+    expect_bypass("under the unused code 1011");
+    u_tap.reset_by_tms();
+    expect_idle_tdo(3, "after Test-Logic-Reset");
+    check_idcode("after Test-Logic-Reset by TMS");
+    expect_idle_tdo(3, "after an IDCODE shift");
+    u_tap.reset_by_tms();
+  endtask
+
   // Start and stop the stream agents around a clk_core reset.
   task automatic hold_streams();
     u_smp.hold = 1;
@@ -657,8 +706,27 @@ module mud_tb;
     u_chn.restart(u_chn.sent);
   endtask
 
-  // run the case with every stream free
+  // Clear DET_EN once every bundle slot is free, load another case and write its registers,
+  // SLOT_CFG among them.
+  task automatic switch_case(input string name);
+    note($sformatf("DET_EN cleared and SLOT_CFG written for case %s", name));
+    write_register(ADDR_CTRL, 32'h0);
+    case_name = name;
+    u_smp.mod_count = 0;
+    u_chn.mod_count = 0;
+    load_case();
+    u_smp.restart(0);
+    u_chn.restart(0);
+    u_sym.restart(0);
+    u_smp.limit = 0;
+    u_chn.limit = 0;
+    program_registers(0);
+    expect_register(ADDR_SLOT_CFG, (symbols << 16) | subcarriers, 32'h000F_0FFF);
+  endtask
+
+  // run each case with every stream free, one after another
   task automatic test_normal();
+    int sent_before;
     note("register reset values");
     check_reset_values();
     expect_register(12'h003, ID_VALUE);
@@ -667,6 +735,13 @@ module mud_tb;
     note("traffic");
     run_to_end();
     end_checks(slots);
+    sent_before = slots;
+    for (int i = 1; i < case_list.size(); i++) begin
+      switch_case(case_list[i]);
+      run_to_end();
+      end_checks(sent_before + slots);
+      sent_before += slots;
+    end
   endtask
 
   // stall all three streams at random
@@ -726,6 +801,47 @@ module mud_tb;
 
     wait_symbols(u_sym.count, 60000, "end of traffic");
     end_checks(slots);
+    reset_held_output();
+  endtask
+
+  // rst_core_n while an output beat waits for m_axis_sym_tready, then slot 0 again from its start
+  task automatic reset_held_output();
+    int base_smp;
+    int base_chn;
+    int base_sym;
+    int waited;
+
+    note("rst_core_n while an output beat waits for m_axis_sym_tready");
+    base_smp = u_smp.count;
+    base_chn = u_chn.count;
+    base_sym = u_sym.count;
+    u_sym.hold = 1;
+    u_smp.limit = base_smp + smp_per_slot;
+    u_sym.expect_limit = base_sym + sym_per_slot;
+    feed_channel(base_chn + chn_per_slot);
+    waited = 0;
+    while (m_axis_sym_tvalid !== 1'b1 && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (m_axis_sym_tvalid !== 1'b1)
+      fail("no output beat offered while m_axis_sym_tready was held low");
+    wait_core(100);
+    reset_core(16);
+
+    u_smp.restart(base_smp);
+    u_chn.restart(base_chn);
+    u_sym.restart(base_sym);
+    u_sym.hold = 0;
+    u_sym.enable = 1;
+    u_smp.hold = 0;
+    u_chn.hold = 0;
+    expect_register(ADDR_CTRL, 32'h0);
+    expect_register(ADDR_SLOT_COUNT, 32'h0);
+    expect_register(ADDR_FREE_SLOTS, PHYSICAL_SLOTS);
+    program_registers(0);
+    wait_symbols(base_sym + sym_per_slot, 40000, "slot 0 after the reset");
+    end_checks(1);
   endtask
 
   // pace the samples at the radio rate and send the next slot's channel during detection
@@ -956,6 +1072,9 @@ module mud_tb;
   task automatic test_errors();
     logic [31:0] data;
     int waited;
+    int held_smp;
+    int held_chn;
+    int sent_before;
     if (slots < 2)
       fail("errors needs two slots");
 
@@ -1033,9 +1152,37 @@ module mud_tb;
     expect_register(ADDR_IRQ_EN, 32'h1F, 32'h1F);
     expect_register(ADDR_SLOT_CFG, (symbols << 16) | subcarriers, 32'h000F_0FFF);
 
+    // Clearing DET_EN holds both inputs off, and SLOT_CFG stays locked while a bundle slot is in use.
+    note("DET_EN cleared with the first bundle of slot 1 loaded");
+    feed_channel(chn_slot_start(1) + BUNDLE_BEATS);
+    wait_channel(chn_slot_start(1) + BUNDLE_BEATS, 4000, "first bundle of slot 1");
+    write_register(ADDR_CTRL, 32'h0);
+    held_smp = u_smp.sent;
+    held_chn = u_chn.sent;
+    u_smp.limit = smp_slot_start(1) + 16;
+    u_chn.limit = chn_slot_start(1) + BUNDLE_BEATS + 1;
+    wait_core(400);
+    if (u_smp.sent != held_smp || u_chn.sent != held_chn)
+      fail("a stream beat was accepted while DET_EN was zero");
+    check_free_slots();
+    write_register(ADDR_SLOT_CFG, 32'h0001_0018, 1);
+    expect_register(ADDR_SLOT_CFG, (symbols << 16) | subcarriers, 32'h000F_0FFF);
+    streams_off = 0;
+    write_register(ADDR_CTRL, 32'h1);
+
     note("remaining slots with reserved header bits set");
     run_to_end();
     end_checks(slots);
+
+    // Once every bundle slot is free, a new slot shape may be written with DET_EN cleared.
+    sent_before = slots;
+    switch_case("slots");
+    u_smp.limit = smp_per_slot;
+    u_sym.expect_limit = sym_per_slot;
+    u_sym.enable = 1;
+    feed_channel(chn_per_slot);
+    wait_symbols(sym_per_slot, 40000, "first slot of the new shape");
+    end_checks(sent_before + 1);
   endtask
 
   // TAP status register: pending, busy, done, fail, failing memory, request waiting
@@ -1052,14 +1199,17 @@ module mud_tb;
     u_tap.shift(1'b1, 64'h9, 4, data);
   endtask
 
-  // MBIST from the TAP on an idle detector, cut by trst_n while busy
-  task automatic tap_mbist_abort();
+  // MBIST from the TAP on an idle detector, cut while busy by trst_n or by a change to IDCODE
+  task automatic tap_mbist_abort(input bit by_instruction);
     logic [11:0] status;
     logic [31:0] data;
+    logic [63:0] scratch;
     int polls;
     realtime cut;
+    string how;
 
-    note("MBIST from the TAP, aborted by trst_n while busy");
+    how = by_instruction ? "loading IDCODE" : "trst_n";
+    note($sformatf("MBIST from the TAP, aborted by %s while busy", how));
     tap_start_mbist();
     polls = 0;
     do begin
@@ -1068,9 +1218,14 @@ module mud_tb;
     end while (!status[1] && !status[2] && polls < 40);
     if (!status[1])
       fail($sformatf("TAP-started MBIST not busy after %0d polls, status %03h", polls, status));
-    cut = $realtime;
-    reset_tap(1);
-    u_tap.reset_by_tms();
+    if (by_instruction) begin
+      u_tap.shift(1'b1, 64'h1, 4, scratch);
+      cut = $realtime;
+    end else begin
+      cut = $realtime;
+      reset_tap(1);
+      u_tap.reset_by_tms();
+    end
     polls = 0;
     do begin
       repeat (5) @(posedge pclk);
@@ -1078,29 +1233,75 @@ module mud_tb;
       polls++;
     end while (data[1] && polls < 160);
     if ((data & 32'h7) != 0)
-      fail($sformatf("MBIST_STATUS %08h after trst_n aborted a TAP-started run, expected pending, busy and done low",
-                     data));
+      fail($sformatf("MBIST_STATUS %08h after %s aborted a TAP-started run, expected pending, busy and done low",
+                     data, how));
     else
-      note($sformatf("TAP-started run aborted, BUSY low %0.0f ns after trst_n", $realtime - cut));
+      note($sformatf("TAP-started run aborted, BUSY low %0.0f ns after %s", $realtime - cut, how));
 
     // The engines stop at the abort, so BUSY must fall long before the run would have ended.
     if ($realtime - cut > 1000.0)
-      fail($sformatf("BUSY fell %0.0f ns after trst_n aborted the run, expected within 1 us", $realtime - cut));
+      fail($sformatf("BUSY fell %0.0f ns after %s aborted the run, expected within 1 us", $realtime - cut, how));
+    if (by_instruction) begin
+      check_idcode("after the abort");
+      u_tap.reset_by_tms();
+    end
   endtask
 
-  // MBIST from the TAP on an idle detector, polled there to the end
+  // trst_n at several times just after the Update-DR of a TAP request on an idle detector. The
+  // request is dropped, or the run aborted, wherever it is, so that no run ends and none stays
+  // pending or busy.
+  task automatic tap_mbist_drop();
+    logic [31:0] data;
+    logic [63:0] scratch;
+    bit seen;
+    int polls;
+
+    note("trst_n from 8 to 36 ns after the Update-DR of each TAP request");
+    for (int offset = 8; offset <= 36; offset += 2) begin
+      u_tap.shift(1'b1, 64'h8, 4, scratch);
+      u_tap.steps(16'b001, 3);
+      u_tap.step(1'b1, 1'b1, seen);
+      u_tap.step(1'b1, 1'b0, seen);
+      #(offset * 1.0);
+      trst_n = 1'b0;
+      repeat (2) @(posedge tck);
+      #(tck_period / 4.0);
+      trst_n = 1'b1;
+      u_tap.reset_by_tms();
+      polls = 0;
+      do begin
+        read_register(ADDR_MBIST_STATUS, data);
+        polls++;
+      end while (data[1:0] != 2'b00 && polls < 40);
+      if (data[2:0] !== 3'b000)
+        fail($sformatf("MBIST_STATUS %08h after trst_n %0d ns after a TAP request's Update-DR, expected idle",
+                       data, offset));
+    end
+  endtask
+
+  // MBIST from the TAP on an idle detector, polled there to the end. Switching to MBIST_CTRL
+  // and back while busy must not abort the run.
   task automatic tap_mbist_clean();
     logic [11:0] status;
+    logic [63:0] scratch;
     int polls;
     bit seen_busy;
+    bit switched;
 
-    note("MBIST from the TAP to the end");
+    note("MBIST from the TAP to the end, with MBIST_CTRL loaded again while busy");
     tap_start_mbist();
     polls = 0;
     seen_busy = 0;
+    switched = 0;
     do begin
       tap_status(status);
       seen_busy |= status[1];
+      if (status[1] && !switched) begin
+        u_tap.shift(1'b1, 64'h8, 4, scratch);
+        u_tap.shift(1'b0, 64'h0, 1, scratch);
+        u_tap.shift(1'b1, 64'h9, 4, scratch);
+        switched = 1;
+      end
       polls++;
     end while (!status[2] && polls < 100);
     if (!seen_busy)
@@ -1130,29 +1331,40 @@ module mud_tb;
     end while (!data[2] && polls < 400);
   endtask
 
-  // Inject one memory fault, run MBIST to the end and check the failing memory on both interfaces.
-  task automatic fault_mbist(input bit from_tap, input logic [6:0] memory, input string target);
+  // Fault one memory, or two with the same cell, before the next MBIST run.
+  task automatic set_fault(input mud_macro_fault_pkg::fault_kind_t kind, input string target,
+                           input string second_target, input int victim_address, input bit victim_value,
+                           input int aggressor_address = 0, input bit aggressor_rising = 1'b1);
+    mud_macro_fault_pkg::kind = kind;
+    mud_macro_fault_pkg::target = target;
+    mud_macro_fault_pkg::second_target = second_target;
+    mud_macro_fault_pkg::victim_address = victim_address;
+    mud_macro_fault_pkg::victim_bit = 8'd37;
+    mud_macro_fault_pkg::victim_value = victim_value;
+    mud_macro_fault_pkg::aggressor_address = aggressor_address;
+    mud_macro_fault_pkg::aggressor_rising = aggressor_rising;
+  endtask
+
+  // Run MBIST with the fault set and check the failing memory on both interfaces. A run from
+  // APB is disturbed while busy by trst_n, an IDCODE load and presetn, none of which may stop it,
+  // and its failure must raise irq through IRQ_EN.MBIST_FAIL.
+  task automatic fault_mbist(input bit from_tap, input logic [6:0] memory);
     logic [31:0] data;
     logic [63:0] scratch;
     logic [11:0] status;
     bit seen_busy;
+    bit busy_before;
     int polls;
+    int waited;
 
-    // fault the memory
-    if (memory >= 72) begin
-      mud_macro_fault_pkg::kind = mud_macro_fault_pkg::FAULT_COUPLING;
-      mud_macro_fault_pkg::aggressor_address = 10;
-      mud_macro_fault_pkg::aggressor_rising = 1'b1;
-      mud_macro_fault_pkg::victim_address = 200;
-    end else begin
-      mud_macro_fault_pkg::kind = mud_macro_fault_pkg::FAULT_STUCK;
-      mud_macro_fault_pkg::victim_address = 33;
-    end
-    mud_macro_fault_pkg::target = target;
-    mud_macro_fault_pkg::victim_bit = 8'd37;
-    mud_macro_fault_pkg::victim_value = 1'b1;
-    note($sformatf("MBIST from %s with a %s fault in memory %0d (%s)", from_tap ? string'("the TAP") : string'("APB"),
-                   memory >= 72 ? string'("coupling") : string'("stuck-at"), memory, target));
+    note($sformatf("MBIST from %s with a %s fault in %s%s, expecting memory %0d",
+                   from_tap ? string'("the TAP") : string'("APB"),
+                   mud_macro_fault_pkg::kind == mud_macro_fault_pkg::FAULT_COUPLING ?
+                     string'("coupling") : string'("stuck-at"),
+                   mud_macro_fault_pkg::target,
+                   mud_macro_fault_pkg::second_target == "" ? string'("") :
+                     {" and ", mud_macro_fault_pkg::second_target},
+                   memory));
 
     // run to the end
     seen_busy = 0;
@@ -1163,14 +1375,36 @@ module mud_tb;
         tap_status(status);
         if (!status[2] && status[10:3] != 0)
           fail($sformatf("TAP MBIST_STATUS %03h shows a result before DONE", status));
+        if (polls == 0 && status[2])
+          fail($sformatf("TAP MBIST_STATUS %03h: DONE still set after a new request", status));
         seen_busy |= status[1];
         polls++;
       end while (!status[2] && polls < 100);
       u_tap.reset_by_tms();
       read_register(ADDR_MBIST_STATUS, data);
     end else begin
+      write_register(ADDR_IRQ_EN, 32'h10);
       write_register(ADDR_MBIST_CTRL, 32'h1);
+      read_register(ADDR_MBIST_STATUS, data);
+      if (data[2] || data[1:0] == 2'b00)
+        fail($sformatf("MBIST_STATUS %08h just after a request, expected PENDING or BUSY without DONE", data));
+      seen_busy = data[1];
+      polls = 0;
+      while (!data[1] && !data[2] && polls < 20) begin
+        read_register(ADDR_MBIST_STATUS, data);
+        seen_busy |= data[1];
+        polls++;
+      end
+      if (data[1]) begin
+        reset_tap(1);
+        u_tap.shift(1'b1, 64'h1, 4, scratch);
+        reset_apb(4);
+        u_tap.reset_by_tms();
+        note("trst_n, an IDCODE load and presetn while the APB-started run is busy");
+      end
+      busy_before = seen_busy;
       apb_mbist_wait(data, seen_busy);
+      seen_busy |= busy_before;
       u_tap.shift(1'b1, 64'h9, 4, scratch);
       tap_status(status);
       u_tap.reset_by_tms();
@@ -1180,16 +1414,68 @@ module mud_tb;
     if (!seen_busy)
       fail("MBIST reached DONE without BUSY seen");
     if (data[14:0] !== {memory, 8'h0C})
-      fail($sformatf("MBIST_STATUS %08h with a fault in memory %0d, expected DONE, FAIL and memory %0d",
-                     data, memory, memory));
+      fail($sformatf("MBIST_STATUS %08h with a fault, expected DONE, FAIL and memory %0d", data, memory));
     else if (status[10:2] !== {memory, 2'b11})
-      fail($sformatf("TAP MBIST_STATUS %03h with a fault in memory %0d, expected DONE, FAIL and memory %0d",
-                     status, memory, memory));
+      fail($sformatf("TAP MBIST_STATUS %03h with a fault, expected DONE, FAIL and memory %0d", status, memory));
     else
       note($sformatf("MBIST reports memory %0d failing on APB and the TAP", memory));
     expect_register(ADDR_STATUS, 32'h18, 32'h18);
+    if (!from_tap) begin
+      waited = 0;
+      while (irq !== 1'b1 && waited < 20) begin
+        @(posedge pclk);
+        waited++;
+      end
+      if (irq !== 1'b1)
+        fail("irq low with STATUS.MBIST_FAIL and IRQ_EN 10");
+    end
     write_register(ADDR_STATUS, 32'h18);
+    if (!from_tap) begin
+      repeat (10) @(posedge pclk);
+      if (irq !== 1'b0)
+        fail("irq still high after STATUS.MBIST_FAIL was cleared");
+      write_register(ADDR_IRQ_EN, 32'h0);
+    end
     mud_macro_fault_pkg::kind = mud_macro_fault_pkg::FAULT_NONE;
+  endtask
+
+  // rst_core_n ends a busy run without a result, and a TAP request made during the reset waits
+  // for its acknowledge, then is dropped when the core leaves reset.
+  task automatic core_reset_mbist();
+    logic [31:0] data;
+    logic [11:0] status;
+    int polls;
+
+    note("rst_core_n while an APB-started run is busy, with a TAP request during the reset");
+    write_register(ADDR_MBIST_CTRL, 32'h1);
+    polls = 0;
+    do begin
+      read_register(ADDR_MBIST_STATUS, data);
+      polls++;
+    end while (!data[1] && polls < 20);
+    if (!data[1])
+      fail($sformatf("MBIST_STATUS %08h, not busy after a request on an idle detector", data));
+
+    fork
+      reset_core(3000);
+    join_none
+    wait (!rst_core_n);
+    tap_start_mbist();
+    tap_status(status);
+    if (rst_core_n)
+      fail("the TAP request outlasted the core reset, so the acknowledge was not tested");
+    else if (status !== 12'h800)
+      fail($sformatf("TAP MBIST_STATUS %03h during rst_core_n, expected only the waiting request (800)", status));
+    wait (rst_core_n);
+    u_smp.hold = 0;
+    u_chn.hold = 0;
+    u_sym.enable = 1;
+    repeat (10) @(posedge tck);
+    tap_status(status);
+    if (status !== 12'h000)
+      fail($sformatf("TAP MBIST_STATUS %03h after rst_core_n, expected the request dropped (000)", status));
+    u_tap.reset_by_tms();
+    check_reset_values();
   endtask
 
   // request MBIST during detection with the next slot loaded
@@ -1202,6 +1488,7 @@ module mud_tb;
     bit busy_before;
     int polls;
     bit seen_busy;
+    bit tap_checked = 0;
     if (slots < 2)
       fail("mbist needs two slots");
 
@@ -1281,17 +1568,46 @@ module mud_tb;
     write_register(ADDR_STATUS, 32'h8);
     expect_register(ADDR_SLOT_COUNT, slots, 32'hFFFF);
 
-    tap_mbist_abort();
-    fault_mbist(1'b0, 7'd31, "u_cluster1.g_state[1].u_dual.u_rf");
-    fault_mbist(1'b1, 7'd76, "u_out_buffer.g_ram[4].u_ram.u_ram");
+    tap_mbist_abort(1'b0);
+    tap_mbist_abort(1'b1);
+    tap_mbist_drop();
+
+    // one fault in each kind of memory, and two at once where the lower number must win
+    set_fault(mud_macro_fault_pkg::FAULT_STUCK, "u_cluster1.g_state[1].u_dual.u_rf", "", 33, 1'b1);
+    fault_mbist(1'b0, 7'd31);
+    set_fault(mud_macro_fault_pkg::FAULT_COUPLING, "u_out_buffer.g_ram[4].u_ram.u_ram", "", 200, 1'b1, 10, 1'b1);
+    fault_mbist(1'b1, 7'd76);
+    set_fault(mud_macro_fault_pkg::FAULT_STUCK, "u_cluster0.g_channel[4].u_sram.u_ram",
+              "u_cluster0.g_channel[2].u_sram.u_ram", 130, 1'b0);
+    fault_mbist(1'b0, 7'd2);
+    set_fault(mud_macro_fault_pkg::FAULT_STUCK, "u_cluster3.g_channel[0].u_sram.u_ram",
+              "u_cluster2.g_inverse[1].u_sram.u_ram", 255, 1'b1);
+    fault_mbist(1'b1, 7'd43);
+    set_fault(mud_macro_fault_pkg::FAULT_STUCK, "u_gain_unit.u_gain_ram.u_ram",
+              "u_cluster3.g_state[2].u_operand.u_rf", 0, 1'b0);
+    fault_mbist(1'b0, 7'd71);
+    set_fault(mud_macro_fault_pkg::FAULT_COUPLING, "u_gain_unit.u_gain_ram.u_ram", "", 5, 1'b0, 60, 1'b0);
+    fault_mbist(1'b1, 7'd78);
+
+    core_reset_mbist();
     tap_mbist_clean();
 
-    note("slot 0 again after MBIST");
+    // The core reset cleared the registers and SLOT_COUNT.
+    note("slot 0 again after MBIST and rst_core_n");
+    program_registers(0);
     u_smp.limit = u_smp.count + smp_per_slot;
     u_sym.expect_limit = u_sym.count + sym_per_slot;
     feed_channel(u_chn.count + chn_per_slot);
+    fork
+      begin
+        note("TAP: capture without shift, EXTEST, SAMPLE and TDO in Run-Test/Idle, alongside the traffic");
+        check_tap_paths();
+        tap_checked = 1;
+      end
+    join_none
     wait_symbols(u_sym.expect_limit, 60000, "slot 0 after MBIST");
-    end_checks(slots + 1);
+    wait (tap_checked);
+    end_checks(1);
   endtask
 
   // sustain full-rate detection for throughput and power
@@ -1326,10 +1642,22 @@ module mud_tb;
   // run the test that the plusargs name
   initial begin
     string text;
+    int start;
     if ($value$plusargs("test=%s", text))
       test_name = text;
-    if ($value$plusargs("case=%s", text))
-      case_name = text;
+    // +case=A,B runs case A, then B
+    if ($value$plusargs("case=%s", text)) begin
+      start = 0;
+      for (int i = 0; i <= text.len(); i++) begin
+        if (i == text.len() || text[i] == ",") begin
+          case_list.push_back(text.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      case_name = case_list[0];
+    end else begin
+      case_list.push_back(case_name);
+    end
     if ($value$plusargs("period_ns=%s", text))
       core_period = text.atoreal();
     void'($value$plusargs("seed=%d", seed));
@@ -1341,7 +1669,7 @@ module mud_tb;
     start_clocks();
     $display("%s %s: case %s, seed %0d, clk_core %0.3f ns", now(), test_name, case_name, seed, core_period);
     load_case();
-    time_limit_ns = (test_name == "mbist") ? 400000.0 : 150000.0;
+    time_limit_ns = ((test_name == "mbist") ? 400000.0 : 150000.0) * case_list.size();
 
     // All three resets together; at minimum length in the reset run, which starts from random state.
     if (test_name == "resets") begin

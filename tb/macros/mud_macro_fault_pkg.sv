@@ -11,6 +11,7 @@ package mud_macro_fault_pkg;
   // Set by a testbench before MBIST starts
   fault_kind_t kind = FAULT_NONE;
   string target = "";
+  string second_target = "";
   int victim_address = 0;
   logic [7:0] victim_bit = 8'd0;
   bit victim_value = 1'b0;
@@ -19,12 +20,19 @@ package mud_macro_fault_pkg;
 
   // Match the end of a macro's instance path, so that a testbench names it
   // from the design downwards (u_cluster1.u_channel3.u_ram).
-  function automatic bit selects(string path);
+  function automatic bit ends_with(string path, string name);
     int start;
-    if (kind == FAULT_NONE || target.len() == 0 || target.len() > path.len())
+    if (name.len() == 0 || name.len() > path.len())
       return 1'b0;
-    start = path.len() - target.len();
-    return path.substr(start, path.len() - 1) == target;
+    start = path.len() - name.len();
+    return path.substr(start, path.len() - 1) == name;
+  endfunction
+
+  // Either target takes the same fault, so that two memories can fail together.
+  function automatic bit selects(string path);
+    if (kind == FAULT_NONE)
+      return 1'b0;
+    return ends_with(path, target) || ends_with(path, second_target);
   endfunction
 
   // Apply a stuck cell to a word on its way out
