@@ -91,10 +91,8 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=normal +case=basic +verilator+quiet",
-      "+test=normal +case=scales +verilator+quiet",
+      "+test=normal +case=basic,scales,edges,zero_rho +verilator+quiet",
       "+test=normal +case=rho_change +verilator+quiet",
-      "+test=normal +case=edges +verilator+quiet",
       "+test=stalls +case=slots +seed=1 +verilator+quiet",
       "+test=stalls +case=rho_change +seed=2 +verilator+quiet",
       "+test=holds +case=slots +verilator+quiet",

@@ -70,6 +70,15 @@
     "seconds": 40,
     "instance": "dut.u_cluster0",
     "plusargs": [
+      "+test=normal +case=basic,scales,edges,zero_rho +verilator+quiet",
+      "+test=normal +case=rho_change +verilator+quiet",
+      "+test=stalls +case=slots +seed=1 +verilator+quiet",
+      "+test=stalls +case=rho_change +seed=2 +verilator+quiet",
+      "+test=holds +case=slots +verilator+quiet",
+      "+test=radio +case=full41 +repeat=2 +verilator+quiet",
+      "+test=resets +case=slots +verilator+rand+reset+2 +verilator+seed+5 +verilator+quiet",
+      "+test=errors +case=basic +verilator+quiet",
+      "+test=mbist +case=slots +verilator+quiet",
       "+test=workload +case=full41 +verilator+quiet"
     ],
     "timescale": "1ns/1ps"

@@ -89,9 +89,11 @@ follow.
      - expected output beats, in order
 
 The slot shape comes from the case's own ``SLOT_CFG`` write, and the bench
-checks that the three streams hold whole slots of it. Slots are independent,
-so a test that needs more traffic sends a case's slots again, and expects the
-same beats again (``+repeat=N`` sends the whole case N times).
+checks that the three streams hold whole slots of it. A run can name several
+cases (``+case=basic,scales``), which it runs one after another, with
+``DET_EN`` cleared and the registers written again between them. Slots are
+independent, so a test that needs more traffic sends a case's slots again, and
+expects the same beats again (``+repeat=N`` sends the whole case N times).
 
 Runs
 ----
@@ -108,25 +110,23 @@ Verilator prints no summary after the verdict.
    * - Plusargs
      - What the run does
      - Answers
-   * - ``+test=normal +case=basic``
+   * - ``+test=normal +case=basic,scales,edges,zero_rho``
      - Register reset values, ``ID`` at a byte address with bits 1:0 set,
-       two slots of two bundles and two symbols with every stream free, then
-       ``STATUS``, ``SLOT_COUNT``, ``FREE_SLOTS`` and ``irq``.
-     -
-   * - ``+test=normal +case=scales``
-     - Channel scales more than 2^8 apart between clusters and between
-       bundles, and layers with Gram diagonals 800 to 1.
+       and case ``basic``: two slots of two bundles and two symbols with
+       every stream free, then ``STATUS``, ``SLOT_COUNT``, ``FREE_SLOTS`` and
+       ``irq``. Between cases ``DET_EN`` is cleared and ``SLOT_CFG`` written
+       again. Case ``scales`` has channel scales more than 2^8 apart between
+       clusters and between bundles, and layers with Gram diagonals 800 to 1.
+       Case ``edges`` has channel columns whose largest part is below 16,
+       including a zero column in every cluster, and full-scale samples on a
+       sparse channel that saturate ``m''``, ``q``, ``x``, ``z`` and
+       ``lambda`` in both directions, with ``x`` beyond twice its range. Case
+       ``zero_rho`` has a ``RHO`` with a zero mantissa and an exponent of 31.
      - R7, S3
    * - ``+test=normal +case=rho_change``
      - ``RHO`` and ``GAMMA`` written before a chosen header of the next slot,
        with earlier bundles of that slot already loaded.
      - S2
-   * - ``+test=normal +case=edges``
-     - Channel columns whose largest part is below 16, including a zero
-       column in every cluster, and full-scale samples on a sparse channel
-       that saturate ``m''``, ``q``, ``x``, ``z`` and ``lambda`` in both
-       directions, with ``x`` beyond twice its range.
-     -
    * - ``+test=stalls +case=slots +seed=1``
      - Random stall bursts on all three streams (up to 40, 60 and 50 cycles)
        over three slots.
@@ -141,7 +141,10 @@ Verilator prints no summary after the verdict.
        slot 0, where the whole slot must come out. Then ``m_axis_sym_tready``
        held low for 6,000 cycles from 20 beats before the end of slot 1, with
        slot 2's channel sent during the hold and ``FREE_SLOTS`` read against
-       the bundles loaded and the bundles sent.
+       the bundles loaded and the bundles sent. Last, ``rst_core_n`` while an
+       output beat waits for ``m_axis_sym_tready``, after which ``CTRL``,
+       ``SLOT_COUNT`` and ``FREE_SLOTS`` read their reset values and slot 0 is
+       sent again and checked from its first beat.
      - R1, R3
    * - ``+test=radio +case=full41 +repeat=2``
      - Two 41-bundle slots, with samples paced at one subcarrier per
@@ -168,8 +171,12 @@ Verilator prints no summary after the verdict.
        both directions on the samples, an early ``tlast`` on the channel and a
        wrong bundle index, with the outputs still checked. ``STATUS`` write
        one to clear, ``IRQ_EN`` and ``irq``, and ``presetn`` alone while
-       ``irq`` is high, after which ``irq`` must return. Reserved header bits
-       in slot 1.
+       ``irq`` is high, after which ``irq`` must return. ``DET_EN`` cleared
+       with one bundle of slot 1 loaded, where no beat may be accepted,
+       ``FREE_SLOTS`` must read 63 and a valid ``SLOT_CFG`` write is refused.
+       Reserved header bits in slot 1. Once the case has ended, ``SLOT_CFG``
+       is changed with ``DET_EN`` cleared to the shape of case ``slots``,
+       whose first slot is sent and checked.
      -
    * - ``+test=mbist +case=slots``
      - IDCODE, the instruction register's capture and BYPASS over the TAP,
@@ -178,20 +185,68 @@ Verilator prints no summary after the verdict.
        ``PENDING`` read at once, no stream moving between two reads that
        see ``BUSY``, and ``DONE``, ``STATUS.MBIST_DONE`` and ``irq`` at the
        end, after a TAP request made during detection has been dropped by
-       ``trst_n``. Then a run started from the TAP and cut by ``trst_n`` while
-       busy, which must leave ``PENDING``, ``BUSY`` and ``DONE`` low within
-       1 us of ``trst_n``. Two runs with a memory fault follow, a stuck-at
-       cell in memory 31 (cluster 1, state memory 4) started over APB and a
-       coupling fault in memory 76 (output buffer 4) started from the TAP.
-       Each must show ``BUSY`` before ``DONE``, no result before ``DONE``,
-       then ``FAIL`` with the right memory on APB and on the TAP, and
-       ``STATUS.MBIST_FAIL``. The fault is then cleared, a run from the TAP
-       must end without ``FAIL``, and slot 0 is sent again and checked.
+       ``trst_n``. Then runs started from the TAP and cut while busy by
+       ``trst_n`` and by loading IDCODE, which must leave ``PENDING``,
+       ``BUSY`` and ``DONE`` low within 1 us, and ``trst_n`` at 15 times
+       from 8 to 36 ns after the Update-DR of a TAP request, after which no
+       run may be pending, busy or done. Six runs with memory faults follow
+       (see *Memory faults*). ``rst_core_n`` then ends a busy run, with a TAP
+       request made during the reset that must read as waiting and be
+       dropped when the core leaves reset, and every register must read its
+       reset value. A run from the TAP, with ``MBIST_CTRL`` loaded again
+       while busy, must end without ``FAIL``. Slot 0 is sent again and
+       checked, while the TAP takes Capture-IR and Capture-DR straight to
+       Exit1, selects BYPASS with EXTEST, SAMPLE and an unused code, and
+       keeps TDO low in Run-Test/Idle.
      - R4, R6, S1
    * - ``+test=workload +case=full41``
      - One 41-bundle slot of full-scale random data, with every stream
        free. Prints ``subcarrier_cycles`` and the peak window.
      - R2
+
+Memory faults
+~~~~~~~~~~~~~
+
+The ``mbist`` run sets each fault through the macro models' fault package,
+whose ``second_target`` gives the same cell fault to a second memory. Each
+faulted run must show ``BUSY`` before ``DONE``, ``DONE`` cleared by the
+request, no result before ``DONE``, and then ``FAIL`` with the expected
+memory on APB and on the TAP, and ``STATUS.MBIST_FAIL``. A run started over
+APB is disturbed while busy by ``trst_n``, an IDCODE load and ``presetn``,
+none of which may stop it, and its failure must raise ``irq`` through
+``IRQ_EN.MBIST_FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories faulted
+     - Fault
+     - Started from
+     - Expected
+   * - 31 (cluster 1, state memory 4)
+     - stuck at 1
+     - APB
+     - 31
+   * - 76 (output buffer 4)
+     - coupling, rising aggressor
+     - TAP
+     - 76
+   * - 4 and 2 (cluster 0, channel memories)
+     - stuck at 0, same cell
+     - APB
+     - 2, the lower of two that fail in one cycle
+   * - 54 and 43 (cluster 3 channel 0, cluster 2 inverse 1)
+     - stuck at 1
+     - TAP
+     - 43, the lower cluster
+   * - 78 and 71 (gain memory, cluster 3 state memory 8)
+     - stuck at 0
+     - APB
+     - 71, the clusters before the top
+   * - 78 (gain memory)
+     - coupling, falling aggressor
+     - TAP
+     - 78
 
 Figures
 -------
@@ -246,10 +301,11 @@ in the first ``pclk`` cycle must return ``CTRL`` unchanged.
 Results on the RTL
 ------------------
 
-All twelve runs were run on the RTL in Verilator (``--binary --timing``) and
-in the four-state simulator. Every output beat matched the model in both. The
-times are wall-clock seconds of the Verilator runs, 21.5 s together against
-the 40 s allowed.
+All ten runs were run on the RTL in Verilator (``--binary --timing``) and
+in the four-state simulator. Every output beat matched the model in both, and
+every run ended with ``BENCH PASS`` and exit status zero in the four-state
+simulator. The times are wall-clock seconds of the Verilator runs made one
+after another, 20.0 s together against the 40 s allowed.
 
 .. list-table::
    :header-rows: 1
@@ -259,65 +315,55 @@ the 40 s allowed.
      - Verilator
      - Four-state
      - Figures
-   * - ``test=normal,case=basic``
-     - 0.6
-     - pass
-     - pass
-     -
-   * - ``test=normal,case=scales``
-     - 0.4
+   * - ``test=normal,case=basic,scales,edges,zero_rho``
+     - 1.1
      - pass
      - pass
      -
    * - ``test=normal,case=rho_change``
-     - 0.8
-     - pass
-     - pass
-     -
-   * - ``test=normal,case=edges``
-     - 0.4
+     - 0.6
      - pass
      - pass
      -
    * - ``test=stalls,case=slots,seed=1``
-     - 2.3
+     - 1.8
      - pass
      - pass
      -
    * - ``test=stalls,case=rho_change,seed=2``
-     - 2.2
+     - 1.8
      - pass
      - pass
      -
    * - ``test=holds,case=slots``
-     - 1.3
+     - 1.4
      - pass
      - pass
      - ``FREE_SLOTS`` 60 during the hold
    * - ``test=radio,case=full41,repeat=2``
-     - 4.9
+     - 4.0
      - pass
      - pass
      - ``slot_overhead_cycles`` 0, channel held off at beat 9,030 with
        ``FREE_SLOTS`` 0
    * - ``test=resets,case=slots``
-     - 3.0
+     - 2.4
      - pass
      - pass
      -
    * - ``test=errors,case=basic``
-     - 0.7
+     - 0.9
      - pass
      - pass
-     -
+     - ``FREE_SLOTS`` 63 with ``DET_EN`` cleared
    * - ``test=mbist,case=slots``
-     - 2.9
+     - 4.4
      - pass
      - pass
      - MBIST busy after slots 0 and 1, with slot 2's header refused,
-       ``BUSY`` low 263 ns after ``trst_n``
+       ``BUSY`` low 263 ns after ``trst_n`` and 103 ns after an IDCODE load
    * - ``test=workload,case=full41``
-     - 2.1
+     - 1.7
      - pass
      - pass
      - ``subcarrier_cycles`` 20.028, window 2,362 ns to 23,782 ns
@@ -330,23 +376,81 @@ case.
 
 The reset run also passes from other random starts (``+verilator+seed+6``
 and ``7``). In the four-state simulator the assertions of the channel writer,
-the slot queue and the beat FIFO are held off until their reset is known, and
-the ``normal`` run on ``basic``, the ``edges`` run and the ``mbist`` run end
-with ``BENCH PASS`` and exit status zero there. The other runs were last
-made in that simulator before the assertions changed.
+the slot queue and the beat FIFO are held off until their reset is known.
 
 Not covered
 -----------
 
-* A change of ``SLOT_CFG`` between slots with ``DET_EN`` cleared, which the
-  specification allows while the samples of the slot before still arrive.
 * A clearing write to ``STATUS`` in the cycle in which the hardware sets the
   same bit.
 * A missing ``tlast`` on channel beat 128, whose effect the interface does
   not give.
-* Memory faults in the other 77 memories. The two faulted memories cover one
-  cluster engine and one top engine, the register-file and the single-port
-  models, and both fault kinds.
+* A channel header accepted in the few cycles in which an MBIST request
+  reaches the core, so that ``det_idle`` falls during the eight cycles of
+  settling and MBIST must wait again.
+* Memory faults in the other 71 memories. The eight faulted memories cover
+  every cluster engine and both memory groups of the top engine, all four
+  memory models, both fault kinds and the three rules for the first failing
+  memory.
+
+Coverage
+--------
+
+The sign-off coverage check runs the ten runs with line and branch
+coverage. At the top level it counts all of the RTL. The cluster partition
+(``designs/mud_cluster.json``) lists the same ten runs and counts the
+instance ``u_cluster0``. Each level takes about 3 minutes with four cores.
+CI runs both:
+
+.. code-block:: sh
+
+   signoff run signoff/mud_top.toml -j 4 --only coverage --out build/signoff/coverage_top
+   signoff run signoff/mud_cluster.toml -j 4 --only coverage --out build/signoff/coverage_cluster
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines (%)
+     - Branches (%)
+     - Bar (%)
+   * - ``mud_top``
+     - 99.4
+     - 99.0
+     - 90
+   * - ``mud_cluster``
+     - 99.6
+     - 99.2
+     - 90
+
+No run reaches the branches below (line numbers of the current RTL). The
+numeric limits need cases from the model that reach them, and the rest
+cannot be reached from the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Place
+     - Why no run reaches it
+   * - ``mud_inv_divider.sv:64``
+     - A pivot below the divider's range, which needs a layer with a zero
+       Gram diagonal together with a zero ``rho``.
+   * - ``mud_inv_engine.sv:66``
+     - A Gram part scaled up by 2^0 to 2^14 in ``scale_part``. In every case
+       the parts are either scaled down or scaled up by more than 2^14.
+   * - ``mud_inv_engine.sv:1071``
+     - An inverse whose largest part leaves a negative exponent.
+   * - ``mud_inv_engine.sv:1177``, ``mud_out_buffer.sv:244``
+     - A pivot row waiting for its reciprocal or for a pending write, and a
+       gain read refused in the cycle of a gain write. Both are interlocks
+       that the timing of every run avoids.
+   * - ``mud_top_mbist.sv:175``
+     - ``det_idle`` falling while MBIST settles (see *Not covered*).
+   * - ``mud_apb_bridge.sv:85``, ``mud_gain_unit.sv:228``,
+       ``mud_out_buffer.sv:288``, ``mud_apb_regs.sv:100``
+     - Default arms for state codes that are never assigned, and for a
+       remainder of three, which the division by three never leaves.
 
 Mutants that no run can catch
 -----------------------------
@@ -354,7 +458,7 @@ Mutants that no run can catch
 The sign-off mutation check draws one-bit changes in the RTL. The changes
 below survive every run, and none of them can change a port in any legal
 run, so no test is added for them. The numbers are those of the default draw,
-in which the runs catch 26 of the 30 mutants drawn over all modules and 17 of
+in which the runs catch 27 of the 30 mutants drawn over all modules and 17 of
 the 20 in control logic.
 
 .. list-table::
@@ -364,12 +468,6 @@ the 20 in control logic.
    * - Mutant
      - Change
      - Why the ports never show it
-   * - 5
-     - ``mud_frame_seq.sv``: ``filter_layer`` taken from stage 0 of the
-       layer pipeline instead of stage 8
-     - Stage 0 holds the frame phase of eight cycles later. A frame always
-       runs its 20 cycles once started, so both stages hold the same low
-       three phase bits whenever the filter output is valid.
    * - 6
      - ``mud_gain_unit.sv``: ``gain_done`` stuck at one
      - Issue waits for the inverse of all four clusters as well. The Gram
