@@ -193,7 +193,7 @@ signoff: final views
 	$(MAKE) $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
-ci: route check early
+ci: final equiv check early
 
 # the test command of the README, as CI runs it
 test:

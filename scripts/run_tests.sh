@@ -29,12 +29,19 @@ step model_cases python3 -m model.detector tests/cases/*
 step bench_cluster signoff run signoff/mud_cluster.toml --only lock,design,bench --out build/ci/signoff_cluster_bench
 step bench_top signoff run signoff/mud_top.toml --only lock,design,bench --out build/ci/signoff_top_bench
 
+# Coverage of the RTL by the bench, both levels
+step coverage_cluster signoff run signoff/mud_cluster.toml -j 4 --only coverage --out build/ci/signoff_cluster_coverage
+step coverage_top signoff run signoff/mud_top.toml -j 4 --only coverage --out build/ci/signoff_top_coverage
+
 # Mutants
 step mutants signoff run signoff/mud_top.toml --only mutants --out build/ci/signoff_top_mutants
 
-# Flow at full size through detailed routing
-step flow make route THREADS=8
+# Flow at full size through detailed routing, the ECO and the final stage
+step flow make final THREADS=8
 step route_gate python3 scripts/check_route.py build signoff/pending
+
+# Equivalence of each level's synthesized and final netlists with the RTL
+step equivalence make equiv
 
 # Floorplan and scan targets, and early sign-off on the placed levels
 step floorplan_check make check
