@@ -168,9 +168,11 @@ check: place
 ir-trial: floorplan
 	$(foreach l,mud_cluster mud_top,$(call layout_env,$(l)) $(VIEWER) scripts/ir_trial.tcl &&) true
 
-# pictures of the placed levels, kept in runs/
-pictures: place
+# pictures of the placed and the final levels, kept in runs/
+pictures: place final
 	$(foreach l,mud_cluster mud_top,$(call layout_env,$(l)) PICTURE_FILE=runs/$(l)_placed.png \
+		QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl &&) true
+	$(foreach l,mud_cluster mud_top,$(call layout_env,$(l)) PICTURE_STAGE=6_final PICTURE_FILE=runs/$(l)_final.png \
 		QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl &&) true
 
 # feed points for the top's sign-off, from its floorplan

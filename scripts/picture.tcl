@@ -16,13 +16,17 @@ foreach lef $::env(FLOW_MACRO_LEFS) {
 }
 read_def $build/$stage.def
 
-# draw macros and the placement density, with straps and wires left out
+# draw macros and either the placement density or the signal wires, with supply straps left out
 # Cells are too small to draw one by one at this scale.
 set options {}
+set routed [expr {$stage ni {2_floorplan 3_place 4_cts}}]
 foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9
-        Nets/Signal Nets/Clock Nets/Power Nets/Ground} {
+        Nets/Signal Nets/Clock} {
+    lappend options -display_option [list $control [expr {$routed && $control ni {Layers/M8 Layers/M9}}]]
+}
+foreach control {Nets/Power Nets/Ground} {
     lappend options -display_option [list $control false]
 }
-lappend options -display_option [list "Heat Maps/Placement Density" true]
+lappend options -display_option [list "Heat Maps/Placement Density" [expr {!$routed}]]
 save_image -resolution [expr {$level eq "mud_top" ? 1.0 : 0.6}] {*}$options $output
 puts "picture: $output"
