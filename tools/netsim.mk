@@ -50,14 +50,14 @@ netlist-reset: netlist-inputs $(NETSIM_CELLS)/cells.f
 	$(NETSIM_RUN) $(NETSIM_DIR)/reset_minimum.log "NETLIST PASS" -- \
 		$(SIM) $(NETSIM_GATES) $(NETSIM_EXTRA) $(NETSIM_TOP) +test=reset +release=minimum
 
-# MBIST and the TAP, after a power-up that releases rst_core_n last
+# MBIST and the TAP, after a power-up with every reset at its minimum
 netlist-mbist: netlist-inputs $(NETSIM_CELLS)/cells.f
 	$(NETSIM_RUN) $(NETSIM_DIR)/mbist.log "NETLIST PASS" -- \
-		$(SIM) $(NETSIM_GATES) $(NETSIM_EXTRA) $(NETSIM_TOP) +test=mbist +release=core_last
+		$(SIM) $(NETSIM_GATES) $(NETSIM_EXTRA) $(NETSIM_TOP) +test=mbist +release=minimum
 
 netlist-tap: netlist-inputs $(NETSIM_CELLS)/cells.f
 	$(NETSIM_RUN) $(NETSIM_DIR)/tap.log "NETLIST PASS" -- \
-		$(SIM) $(NETSIM_GATES) $(NETSIM_EXTRA) $(NETSIM_TOP) +test=tap +release=core_last
+		$(SIM) $(NETSIM_GATES) $(NETSIM_EXTRA) $(NETSIM_TOP) +test=tap +release=minimum
 
 # all of them, one at a time
 netlist-sims: netlist-scan netlist-mbist netlist-tap netlist-reset
