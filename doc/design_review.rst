@@ -71,7 +71,9 @@ made yet either, so the sign-off checks named below are still to run.
        synchronized level when the TAP leaves the MBIST instruction or enters
        Test-Logic-Reset. The start condition is made exact by S1.
      - Bench run ``mbist`` on ``slots`` (an APB request during detection, and
-       a run started from the TAP and cut by ``trst_n`` while busy).
+       a run started from the TAP and cut by ``trst_n`` while busy). On the
+       final netlist, ``make netlist-tap`` aborts a TAP-started run by five
+       TMS ones and by ``trst_n``.
    * - R5
      - TDO launched on the falling edge of ``tck`` cannot meet a 10 ns output
        budget at 50 MHz against the next rising edge. Timing it against the
@@ -82,8 +84,9 @@ made yet either, so the sign-off checks named below are still to run.
        edge with the full 10 ns. The deviation from IEEE 1149.1 is stated in
        the integration notes, because the TAP is embedded and the chip's TAP
        network samples TDO on the rising edge.
-     - Sign-off slack of ``tdo`` in func mode (``mud_top``). A TAP simulation
-       of a two-device chain reading IDCODE: planned.
+     - Sign-off slack of ``tdo`` in func mode (``mud_top``), and
+       ``make netlist-tap`` on the final netlist: a two-device chain (this TAP,
+       then a bypass model) reads IDCODE.
    * - R6
      - A two-flop release of ``trst_n`` held the TAP in Test-Logic-Reset for
        two more ``tck`` edges, so a TMS sequence sent right after ``trst_n``
@@ -94,7 +97,7 @@ made yet either, so the sign-off checks named below are still to run.
        flip-flop has an asynchronous reset.
      - Bench run ``resets`` on ``slots`` (IDCODE read from the ``tck`` cycle
        after ``trst_n``, which cut a shift) and ``mbist`` on ``slots``. The
-       same on the final netlist: planned.
+       same on the final netlist in ``make netlist-tap``.
    * - R7
      - The inverse's block exponent had no storage, because four rows of 16
        mantissas fill the inverse memory's depth exactly.
@@ -114,10 +117,10 @@ made yet either, so the sign-off checks named below are still to run.
        with the real bump array, sizes the M8 and M9 mesh before placement,
        and the split is revisited, with its 3% sum, once both levels have
        measured drops. M8 and M9 carry power alone and can be wide.
-     - IR trial on the empty floorplan of both levels, with its record in
-       ``runs/``: the trial script exists, the run is planned.
-       Sign-off ``ir`` check of each level, and the project script for the
-       other three cluster instances, at the first full pass.
+     - IR trial on the empty floorplan of both levels (*Runs*, section *IR
+       trial*), the sign-off ``ir`` check of each level and ``make
+       ir-instances`` for all four cluster instances (*Runs*, section *First
+       full pass*).
    * - R9
      - The kit's macro Liberty charges 1.345 pJ on every clock edge of every
        size, so sign-off would count 3.77 mW per 256x128 and 7.5 mW per
@@ -219,12 +222,15 @@ made yet either, so the sign-off checks named below are still to run.
        against floating-point ADMM (layer 7 from 17.1 to 13.1 dB), and up to
        5.3 dB when one cluster is ``2^9`` weaker.
      - serious
-     - Open. A margin of 7 bits keeps the loss under 1.2 dB in these channels
-       but saturates ``m''`` in the full-scale workload, so the margin is to be
-       set from the largest ``G'[u,u]`` of the bundle instead of a constant.
-       Until then the item stands in the pending list as ``mf_precision``.
-     - Planned: a per-layer loss target against floating-point ADMM in the
-       model's accuracy run, and a case with these channels.
+     - Fixed. The shift ``t`` is set from the largest weighted row sum of
+       ``G'`` in the bundle, which the inversion engine forms, instead of a
+       constant margin. The numerics give the derivation that no ``m''`` can
+       overflow. The loss is now 0.2 to 1.1 dB per layer. With one cluster
+       ``2^9`` weaker, layers 6 and 7 still lose 3.5 and 2.3 dB, which comes
+       from the rho term of ``q`` (C5).
+     - The model's accuracy run ``python3 -m model.reference --part layers``
+       (*Model*, section *Layers far apart*), and every bench case on the new
+       shift.
    * - C2
      - The specification still gave 72,000 and 30,000 cells, a 235 x 168 um
        cluster, a 562 x 356 um die, 20 um channels and a 7-cycle loop, while
@@ -250,8 +256,8 @@ made yet either, so the sign-off checks named below are still to run.
      - minor
      - Fixed in the model and the RTL: the term applies only when
        ``RHO_MANT`` is not zero.
-     - Planned: a case with ``RHO = 0x001F0000``; until it runs, the item
-       stands in the pending list as ``mf_shift_zero_rho``.
+     - Bench run ``normal`` on ``zero_rho`` (``RHO = 0x001F0000``, no noise),
+       whose generator checks that a wrongly taken term would raise ``t``.
    * - C5
      - With layers 29 dB apart and ``rho`` 3 to 10 times the mean layer power,
        the rho term of a weak layer saturates ``q`` in 2 to 9% of values, and
@@ -260,7 +266,8 @@ made yet either, so the sign-off checks named below are still to run.
      - minor
      - Open. The usable range of ``RHO`` is to be stated, or the term bounded
        by the weakest layer's shift.
-     - Planned, with C1.
+     - Not covered. The weak-cluster case of C1 shows the saturation (5,752 of
+       36,864 values of ``q``).
    * - C6
      - The specification did not say where the top keeps each slot's ``rho``
        for ``s_b``. Reading the live register when the Gram diagonals arrive
