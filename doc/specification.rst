@@ -63,8 +63,9 @@ distribution sends each coefficient beat to the cluster that owns its four
 antennas. The cluster's channel writer finds each layer's shift, rounds the
 column to 12+12 bits and writes one 384-bit row per layer into the channel
 memory. Once the eighth row of a bundle is written, the inversion engine forms
-the Gram matrix, adds ``rho``, inverts it and writes four inverse rows and the
-exponent. It sends the eight Gram diagonals to the gain unit, which sums the
+the Gram matrix, adds ``rho``, inverts it and writes four inverse rows, the
+exponent and the matched-filter shift ``t``, which it sets from the largest
+weighted row sum of the Gram matrix. It sends the eight Gram diagonals to the gain unit, which sums the
 four clusters' diagonals and writes ``s_b`` and the eight gains into the gain
 memory. The bundle is ready when all four clusters have reported its inverse
 written and its bundle values are in the gain memory.
@@ -657,7 +658,9 @@ lies mostly outside the lanes: the inversion engine holds 5,923 registers and
 the slot parameters 77 bits for each of the 64 physical slots (4,928 flops).
 Eight lanes would come nearer 72,000 cells but miss the carrier's throughput,
 so the planned size is corrected to about 96,000 cells a cluster and 33,000 at
-the top, about 416,000 in all.
+the top, about 416,000 in all. The matched-filter shift of the review of the
+changes (C1) adds about 3,500 cells, and a cluster now synthesizes to 99,777
+cells (24,931 registers).
 
 The floorplan derives the outline from the netlist. It counts every flip-flop
 as the scan flip-flop that replaces it, adds the 14,747 um2 of memories, and
@@ -678,7 +681,7 @@ Cells against the sign-off limits
 The specification's cell limits are 144,000 for a cluster and 60,000 at the
 top, twice the first estimates, and synthesis may use 1.5 times the planned
 size. Sign-off fits about 110,000 synthesized cells in one level on the build
-machine, which is the tighter bound: a cluster of about 96,000 cells is under
+machine, which is the tighter bound: a cluster of about 100,000 cells is under
 it. A cluster that grows above it takes a lower lane count, as the
 requirements allow. No logic is added or removed to reach a size.
 

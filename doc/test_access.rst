@@ -69,7 +69,10 @@ MBIST:
      - ``FAULT_NONE``, ``FAULT_STUCK`` or ``FAULT_COUPLING``
    * - ``target``
      - End of the macro's instance path, for example
-       ``u_cluster1.u_channel3.u_ram``
+       ``u_cluster1.g_channel[3].u_sram.u_ram``
+   * - ``second_target``
+     - A second macro with the same fault, to check which failing memory is
+       reported first (empty for none)
    * - ``victim_address``, ``victim_bit``, ``victim_value``
      - The faulty cell and the value that it is stuck at or forced to
    * - ``aggressor_address``, ``aggressor_rising``
