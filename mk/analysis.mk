@@ -1,0 +1,75 @@
+# Analysis across the levels
+
+ANALYSIS        = $(BUILD)/analysis
+ANALYSIS_LEVELS = mud_cluster mud_top
+ANALYSIS_FLAT   = $(ANALYSIS)/flat
+ANALYSIS_QUIET  = grep -v -E '^(read |\[INFO|\[WARNING STA-11[24][02])|generated-by'
+
+# final database of a level, else its routed one
+analysis_db = $(firstword $(wildcard $(BUILD)/$(1)/6_final.odb) $(BUILD)/$(1)/5_route.odb)
+analysis_macro_libs = $(foreach m,$(MACROS_$(1)),$(BUILD)/macros/$(m).lib)
+
+.PHONY: analysis flat-timing slvt-share clock-report consensus-latency ir-instances
+analysis: flat-timing slvt-share clock-report consensus-latency ir-instances
+
+# netlist and parasitics of each level, redone when the database is newer
+$(ANALYSIS_FLAT)/%.spef: FORCE
+	@mkdir -p $(@D)
+	@if [ -f $@ ] && [ $@ -nt $(call analysis_db,$*) ] && [ $@ -nt scripts/flat_timing.tcl ]; then \
+		echo "flat timing: $@ is newer than $(call analysis_db,$*)"; \
+	else \
+		FLAT_STEP=export ANALYSIS_LEVEL=$* ANALYSIS_DB=$(call analysis_db,$*) ANALYSIS_OUT=$(@D) \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) scripts/flat_timing.tcl 2>&1 | tee $(@D)/$*.export.log | $(ANALYSIS_QUIET); \
+	fi
+ANALYSIS_NETLISTS = $(foreach l,$(ANALYSIS_LEVELS),$(ANALYSIS_FLAT)/$(l).spef)
+
+# flat timing in both modes at both corners
+flat-timing: $(ANALYSIS_NETLISTS) | $(MACRO_LIBS)
+	@failed=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			FLAT_STEP=time FLAT_MODE=$$mode FLAT_CORNER=$$corner ANALYSIS_OUT=$(ANALYSIS_FLAT) \
+			PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MACRO_LIBS="$(MACRO_LIBS)" \
+			$(PNR) scripts/flat_timing.tcl 2>&1 | tee $(ANALYSIS_FLAT)/$$mode.$$corner.log | $(ANALYSIS_QUIET) || failed=1; \
+		done; \
+	done; \
+	if [ $$failed = 0 ]; then echo "flat timing: pass"; else echo "flat timing: FAIL"; exit 1; fi
+
+# SLVT share of each level
+slvt-share:
+	@failed=0; \
+	$(foreach l,$(ANALYSIS_LEVELS),ANALYSIS_LEVEL=$(l) ANALYSIS_DB=$(call analysis_db,$(l)) \
+		$(PNR) scripts/slvt_share.tcl 2>&1 | $(ANALYSIS_QUIET) || failed=1;) \
+	if [ $$failed = 0 ]; then echo "slvt share: pass"; else echo "slvt share: FAIL"; exit 1; fi
+
+# utilization, insertion delay and skew of each level at each corner
+clock-report: $(ANALYSIS_NETLISTS) | $(MACRO_LIBS)
+	@mkdir -p $(ANALYSIS)/clocks
+	@rm -f $(ANALYSIS)/clocks/*.txt
+	@failed=0; \
+	$(foreach l,$(ANALYSIS_LEVELS),for corner in slow fast typical; do \
+		ANALYSIS_LEVEL=$(l) ANALYSIS_DB=$(call analysis_db,$(l)) ANALYSIS_SPEF=$(ANALYSIS_FLAT)/$(l).spef \
+		ANALYSIS_CORNER=$$corner ANALYSIS_ROWS=$(ANALYSIS)/clocks/$(l)_$$corner.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+		FLOW_MACRO_LIBS="$(call analysis_macro_libs,$(l))" FLOW_BLOCK_LIBS="$(BLOCK_LIBS_$(l))" \
+		$(PNR) scripts/clock_tree_report.tcl 2>&1 | $(ANALYSIS_QUIET) || failed=1; \
+	done;) \
+	echo; \
+	printf '%-12s %-6s %-9s %7s %7s %10s %10s %7s\n' level corner clock sinks util "min, ps" "max, ps" "skew"; \
+	cat $(foreach l,$(ANALYSIS_LEVELS),$(foreach c,slow fast typical,$(ANALYSIS)/clocks/$(l)_$(c).txt)) || failed=1; \
+	if [ $$failed = 0 ]; then echo "clock report: pass"; else echo "clock report: FAIL"; exit 1; fi
+
+# consensus round trip on the final netlists
+consensus-latency: $(ANALYSIS_NETLISTS) | $(MACRO_LIBS)
+	ANALYSIS_OUT=$(ANALYSIS_FLAT) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MACRO_LIBS="$(MACRO_LIBS)" \
+	CONSENSUS_SPEC=doc/specification.rst CONSENSUS_RTL="$(RTL_mud_top)" \
+	$(PNR) scripts/consensus_latency.tcl 2>&1 | tee $(ANALYSIS)/consensus_latency.log | $(ANALYSIS_QUIET)
+
+# static IR drop of the four cluster instances, each at its own activity, one run at a time
+# IR_DEF judges another layout of the cluster, IR_TOP names the top's sign-off run for the split, and
+# IR_ARGS takes the script's other options (--judge-only, --only u_cluster1).
+IR_DEF  ?=
+IR_TOP  ?= $(wildcard $(BUILD)/signoff/mud_top)
+IR_ARGS ?=
+ir-instances:
+	$(PYTHON) scripts/ir_instances.py --out $(ANALYSIS) --pictures runs --platform $(PLATFORM_DIR) \
+		$(if $(IR_DEF),--def $(IR_DEF)) $(if $(IR_TOP),--top $(IR_TOP)) $(IR_ARGS)
