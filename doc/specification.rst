@@ -266,7 +266,7 @@ that frame.
 
 A subcarrier's solve ``k+1`` starts 44 cycles after its solve ``k`` (two frames
 and four cycles). In those 44 cycles the four pairs of ``x`` leave the lane
-array over 4 cycles, ``w`` crosses the consensus loop (at most 10 cycles, 7
+array over 4 cycles, ``w`` crosses the consensus loop (at most 10 cycles, 8
 planned), and the vector unit updates ``lambda`` and forms the next ``q``.
 These steps are estimated at about 26 of the 44 cycles, which leaves about 18
 cycles of margin for the solve and vector-unit pipelines. The matched filter's
