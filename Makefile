@@ -114,7 +114,8 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb scripts/stream_gds.py $(fil
 	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(BUILD)/$(1)/6_final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(foreach f,$(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach v,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(v)_1x_220121a.lef) \
 		$(foreach m,$(MACROS_$(1)),$(KIT_LEF)/$(m).lef) $(BLOCK_LEFS_$(1)),--lef $(f)) \
-		$(foreach f,$(GDS_$(1)),--gds $(f)) --empty 'fakeram*' --empty 'fakeregfile*' --out $$@ \
+		$(foreach f,$(GDS_$(1)),--gds $(f)) $(foreach b,$(BLACKBOXES_$(1)),--block $(b)) \
+		--empty 'fakeram*' --empty 'fakeregfile*' --out $$@ \
 		2>&1 | tee $(BUILD)/$(1)/logs/6_final_gds.log
 endef
 $(foreach l,mud_cluster mud_top,$(eval $(call final_stage,$(l))))

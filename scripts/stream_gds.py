@@ -2,9 +2,44 @@
 
 import argparse
 import fnmatch
+import re
 import sys
 
 import klayout.db as db
+
+
+ORIENTATIONS = {"N": "r0", "S": "r180", "W": "r90", "E": "r270",
+                "FN": "m90", "FS": "m0", "FW": "m45", "FE": "m135"}
+
+
+def place_blocks(layout, top, def_file, blocks):
+    text = open(def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    places = {}
+    for name, master, x, y, orient in re.findall(
+            r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", components):
+        if master in blocks:
+            places[name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient)
+    moved = 0
+    for instance in list(top.each_inst()):
+        master = instance.cell.name
+        if master not in blocks:
+            continue
+        name = str(instance.property(1)).replace("\\", "")
+        if name not in places:
+            print(f"stream: error: block instance {name} of {master} is not in the DEF")
+            return False
+        _, x, y, orient = places.pop(name)
+        rotation = db.DCplxTrans.from_s(ORIENTATIONS[orient])
+        outline = instance.cell.dbbox().transformed(rotation)
+        instance.dcplx_trans = db.DCplxTrans(db.DVector(x - outline.left, y - outline.bottom)) * rotation
+        moved += 1
+    if places:
+        print(f"stream: error: DEF blocks without a GDS instance: {' '.join(sorted(places))}")
+        return False
+    print(f"stream: placed {moved} block instances from the DEF")
+    return True
 
 
 def main():
@@ -15,6 +50,8 @@ def main():
     parser.add_argument("--gds", action="append", default=[])
     parser.add_argument("--empty", action="append", default=[],
                         help="cell name pattern that has no layout and stays an empty cell")
+    parser.add_argument("--block", action="append", default=[],
+                        help="master of a hardened block, placed again from the DEF after the merge")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -66,6 +103,12 @@ def main():
     for gds in args.gds:
         print(f"stream: merging {gds}")
         layout.read(gds, merge)
+
+    # place each hardened block again from the DEF
+    # The DEF reader mirrors a block about its placement point when the block's abstract gave it no size,
+    # so a flipped block would land beside its place. The lower left of the placed outline is the DEF's point.
+    if args.block and not place_blocks(layout, top, args.def_file, set(args.block)):
+        return 1
 
     # refuse a master that stayed without a layout
     ghosts = [cell.name for cell in masters if cell.is_ghost_cell() and cell.name not in empty]
