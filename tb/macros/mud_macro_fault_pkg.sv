@@ -19,7 +19,7 @@ package mud_macro_fault_pkg;
   bit aggressor_rising = 1'b1;
 
   // Match the end of a macro's instance path, so that a testbench names it
-  // from the design downwards (u_cluster1.u_channel3.u_ram).
+  // from the design downwards (u_cluster1.g_channel[3].u_sram.u_ram).
   function automatic bit ends_with(string path, string name);
     int start;
     if (name.len() == 0 || name.len() > path.len())
@@ -28,11 +28,37 @@ package mud_macro_fault_pkg;
     return path.substr(start, path.len() - 1) == name;
   endfunction
 
+  // Drop escape characters and blanks from a netlist's instance path
+  function automatic string plain(string path);
+    string result = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ")
+        result = {result, path.substr(i, i)};
+    end
+    return result;
+  endfunction
+
+  // Match a name in a flattened netlist too, where the hierarchy below one
+  // level has become a single instance name with a u_ prefix
+  // (u_cluster1.u_g_channel[3].u_sram.u_ram).
+  function automatic bit names(string path, string name);
+    string flat = plain(path);
+    if (ends_with(flat, name))
+      return 1'b1;
+    for (int i = 0; i < name.len(); i++) begin
+      if (name[i] == ".") begin
+        if (ends_with(flat, {name.substr(0, i), "u_", name.substr(i + 1, name.len() - 1)}))
+          return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Either target takes the same fault, so that two memories can fail together.
   function automatic bit selects(string path);
     if (kind == FAULT_NONE)
       return 1'b0;
-    return ends_with(path, target) || ends_with(path, second_target);
+    return names(path, target) || names(path, second_target);
   endfunction
 
   // Apply a stuck cell to a word on its way out
