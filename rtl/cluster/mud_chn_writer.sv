@@ -267,9 +267,20 @@ module mud_chn_writer (
     end
   end
 
+`ifndef SYNTHESIS
+  // Start checking at the first reset, because a random power-up state
+  // breaks the invariant until the reset has reached this level.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+  end
+
   // The frame leaves at most eight cycles without a write slot, so the row in
   // assembly always finds its entry free
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(round_active && (round_quarter == 2'd0) && (fifo_count == 2'd3)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(round_active && (round_quarter == 2'd0) && (fifo_count == 2'd3)));
+`endif
 
   assign write_request = fifo_count != 2'd0;
   assign write_slot = fifo_slot[fifo_head];

@@ -567,8 +567,19 @@ module mud_inv_engine (
     end
   end
 
+`ifndef SYNTHESIS
+  // Start checking at the first reset, because a random power-up state
+  // breaks the invariant until the reset has reached this level.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+  end
+
   // A Gram element within three cycles of the last would read a row before its update.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(gram_out_valid && (bound_valid[1:0] != 2'd0)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(gram_out_valid && (bound_valid[1:0] != 2'd0)));
+`endif
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 8; r++) begin

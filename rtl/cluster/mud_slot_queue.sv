@@ -44,8 +44,19 @@ module mud_slot_queue (
     assign entries[entry] = stored;
   end
 
+`ifndef SYNTHESIS
+  // Start checking at the first reset, because a random power-up state
+  // breaks the invariant until the reset has reached this level.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+  end
+
   // Every slot is queued at most once before its inversion starts
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && (count == 7'd64)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(push && !pop && (count == 7'd64)));
+`endif
 
   assign head_valid = count != 7'd0;
   assign head_slot = entries[head];

@@ -22,8 +22,19 @@ module mud_beat_fifo #(
   assign empty = (count == 0);
   assign head = entries[read_pointer];
 
+`ifndef SYNTHESIS
+  // Start checking at the first reset, because a random power-up state
+  // breaks the invariant until the reset has reached this level.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+  end
+
   // The writer must never push into a full queue.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && (count == ($clog2(DEPTH+1))'(DEPTH))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(push && !pop && (count == ($clog2(DEPTH+1))'(DEPTH))));
+`endif
 
   // store beats
   always_ff @(posedge clk) begin
