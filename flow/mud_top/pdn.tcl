@@ -1,11 +1,14 @@
 # Top power grid
 
 # size the grid
-# The pitches come from the IR trial on the empty floorplan (runs/ir_trial.rst).
-set m5_pitch 5.4
+# The first whole sign-off run measured 2.5% of static drop against 1.6% with the pitches of the IR trial on
+# the empty floorplan (5.4 um on M5 and M7, 1.6 um mesh straps every 8 um). Denser M5 and M7 and the widest
+# mesh straps that the wide-metal spacing of 1.0 um allows brought the same power to 1.44%
+# (runs/first_full_pass.rst).
+set m5_pitch 1.8
 set m6_pitch 5.4
-set m7_pitch 5.4
-set mesh_pitch 8.0
+set m7_pitch 2.7
+set mesh_pitch 6.2
 
 # connect the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -22,8 +25,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch 
 # M6 straps continue the clusters' own, which start 1.0 um into their core, 1.08 um inside the block.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 2.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing [expr {$mesh_pitch / 2 - 2.0}] -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$mesh_pitch / 2 - 2.0}] -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
