@@ -63,6 +63,51 @@ from = ["trst_n"]
 modes = ["func"]
 reason = "resets and releases the TAP controller directly; the standard holds TMS high while TRST* rises, so no state changes at the release"
 
+# APB bridge between pclk and clk_core
+# The request and its acknowledge are a four-phase handshake, each level through a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_regs.reg_irq"]
+reason = "request and acknowledge of the APB handshake, and the level interrupt, each through mud_sync2 in the receiving domain"
+
+# The pclk domain's release leaves its reset synchronizer for a synchronizer in clk_core.
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.release_stage[1]"]
+reason = "the APB reset synchronizer's release, which the core synchronizes before it takes requests"
+
+# The held access is stable from before the request until the acknowledge returns.
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_addr", "u_apb_bridge.hold_wdata", "u_apb_bridge.hold_write"]
+reason = "captured on pclk with the request, and read in clk_core only by the access that the synchronized request starts"
+
+# Read data and error are held in clk_core until the request drops.
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.reg_rdata", "u_apb_regs.reg_error"]
+reason = "held in clk_core from the access until the request drops, and taken on pclk only with the synchronized acknowledge"
+
+# MBIST control between tck and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_request", "u_tap.mbist_select", "u_mbist.u_tap_sync.second[0]", "u_mbist.status_pending", "u_mbist.status_busy", "u_mbist.status_done"]
+reason = "TAP request and select levels into clk_core, and the acknowledge and status levels back to tck, each bit through mud_sync2; the status bits change one at a time, tens of cycles apart"
+
+# The fail flags are stable once the run is done.
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.status_fail", "u_mbist.status_fail_mem"]
+reason = "captured into the TAP's MBIST_STATUS register only while the synchronized done level is high, after which they hold until the next start"
+
+# scan data to the clusters' chains
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_cluster*.scan_in"]
+modes = ["func"]
+reason = "scan data only; in functional mode scan_en is held at 0, so each cluster chain's first flop takes its functional input"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
