@@ -325,7 +325,8 @@ Registers
 
 Every register is 32 bits wide. An access to an address that is not listed, or
 a write to a read-only register, completes with ``pslverr`` high, has no effect
-and reads zero.
+and reads zero. Bits that the table does not name are ignored on writes and read
+as zero.
 
 .. list-table::
    :header-rows: 1

@@ -125,7 +125,8 @@ macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram7_64x256 = 4.0
 
 # unread ports
+# APB accesses are whole 32-bit words, and no register implements every write-data bit.
 [[allow]]
 what = "unread_input"
-names = ["test_mode"]
-reason = "the tester holds test_mode high in both scan modes, but reset and clock-gate control use scan_en alone, so no logic reads it; the port stays so that the pin list is the interface specification's"
+names = ["paddr[0]", "paddr[1]", "pwdata"]
+reason = "registers are word-aligned, so the byte-address bits are ignored, and the write-data bits above each register's width are ignored, as the register table of the interface specification states"
