@@ -160,3 +160,53 @@ something.
      - 4
      - 26%
      - timing_fixes.rst
+   * - mud_cluster
+     - fd4c8ca, extracted timing, first whole sign-off run
+     - final database and GDS
+     - -9.3 (sign-off -3.5)
+     - -90
+     - 1.7 (sign-off -48.8 in shift mode)
+     - none reported
+     - 0
+     - 66%
+     - first_full_pass.rst
+   * - mud_top
+     - fd4c8ca, on that cluster's views
+     - final database and GDS
+     - 7.9
+     - 0
+     - 5.7
+     - none reported
+     - 4
+     - 26%
+     - first_full_pass.rst
+   * - mud_cluster
+     - bd3253e, matched-filter shift from the Gram row bound, 99,759 cells, M5 at 1.8 um
+     - final database and GDS, ECO
+     - 7.2 (sign-off 4.4)
+     - 0
+     - 4.1 (sign-off 3.4)
+     - none reported
+     - 0
+     - 68%
+     - first_full_pass.rst
+   * - mud_top
+     - a35aa61, port registers at their pins, memory rows spaced
+     - final database and GDS, ECO
+     - 10.9 (sign-off 13.2)
+     - 0
+     - 7.0 (sign-off 6.9)
+     - none reported
+     - 0
+     - 26%
+     - first_full_pass.rst
+   * - mud_top
+     - eb80a07, grid with M5 at 1.8 um, M7 at 2.7 um and a 2.0 um mesh every 6.2 um
+     - final database and GDS, ECO
+     - 26.0
+     - 0
+     - 6.3
+     - none reported
+     - 0
+     - 26%
+     - first_full_pass.rst
