@@ -92,7 +92,8 @@ reason = "held in clk_core from the access until the request drops, and taken on
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.mbist_request", "u_tap.mbist_select", "u_mbist.u_tap_sync.second[0]", "u_mbist.status_pending", "u_mbist.status_busy", "u_mbist.status_done"]
-reason = "TAP request and select levels into clk_core, and the acknowledge and status levels back to tck, each bit through mud_sync2; the status bits change one at a time, tens of cycles apart"
+gated_by = ["u_tap.state"]
+reason = "TAP request and select levels into clk_core, and the acknowledge and status levels back to tck, each bit through mud_sync2; the status bits change one at a time, tens of cycles apart. The tck side's synchronizer is cleared in Test-Logic-Reset, so the TAP state gates it"
 
 # The fail flags are stable once the run is done.
 [[crossing]]
