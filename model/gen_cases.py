@@ -355,6 +355,78 @@ def case_zero_rho():
     return case
 
 
+def column_with_peak(rng, position, peak):
+    """16 coefficients whose largest part is peak, at part position (2a for Re, 2a+1 for Im of antenna a)"""
+    limit = abs(peak) - 1 if abs(peak) > 1 else 0
+    column = [[rng.randint(-limit, limit), rng.randint(-limit, limit)] for _ in range(16)]
+    column[position // 2][position % 2] = peak
+    return [tuple(coefficient) for coefficient in column]
+
+
+def column_peaks(bundle, c, u):
+    """Part position and value of the largest part of one column in case columns"""
+    index = (bundle % 2) * 32 + 8 * c + u
+    position = index % 32
+    if bundle < 2:
+        # A negative power of two needs the carry of its negation to reach its top bit.
+        size = 10 + index % 6
+        peak = -(1 << size) if index < 32 else (1 << size) - 1
+    else:
+        size = 1 + index % 9
+        peak = (1 << size) if index < 32 else -((1 << size) - 1)
+    return position, peak
+
+
+def case_columns():
+    case = Case("columns", 108, 192, 1)
+    rng = case.rng
+
+    # Put every column's largest part at each of the 32 part positions, at a power of two or just below.
+    channels = []
+    noise_vars = []
+    rhos = []
+    for b in range(case.bundles):
+        channel = [[None] * top.LAYERS for _ in range(64)]
+        for c in range(top.CLUSTERS):
+            for u in range(top.LAYERS):
+                position, peak = column_peaks(b, c, u)
+                set_column(channel, c, u, column_with_peak(rng, position, peak))
+        column_energy = sum(re * re + im * im for row in channel for re, im in row) / (64 * top.LAYERS) * 16 / 65536.0
+        channels.append(channel)
+        noise_vars.append(max(0.25, column_energy / 16 * 10 ** -2.5))
+        rhos.append(rho_register(0.1 * column_energy))
+
+    case.regs = start_writes(192, 1, rhos[0], 128)
+    for b in range(1, case.bundles):
+        case.regs.append((case.header_index(0, b), detector.REG_RHO, rhos[b]))
+    case.add_slot(channels, noise_vars, 16)
+    return case
+
+
+def case_ahead():
+    case = Case("ahead", 109, 24, 1)
+    rng = case.rng
+    slots = 66
+
+    # Give every bundle its own channel scale, RHO and GAMMA.
+    settings = []
+    for slot in range(slots):
+        level = rng.uniform(0.0, 6.0)
+        deviations = [8000.0 * 2.0 ** -(level + rng.uniform(0.0, 2.0)) for _ in range(top.CLUSTERS)]
+        mean = math.sqrt(sum(d * d for d in deviations) / top.CLUSTERS)
+        rho = rho_register(default_rho(mean) * 2.0 ** rng.uniform(-2.0, 2.0))
+        gamma = rng.randint(96, 160)
+        settings.append((deviations, noise_for_snr(mean, 25.0), rho, gamma))
+
+    case.regs = start_writes(24, 1, settings[0][2], settings[0][3])
+    for slot, (deviations, noise_var, rho, gamma) in enumerate(settings):
+        if slot > 0:
+            case.regs.append((case.header_index(slot, 0), detector.REG_RHO, rho))
+            case.regs.append((case.header_index(slot, 0), detector.REG_GAMMA, gamma))
+        case.add_slot([rayleigh_channel(rng, deviations)], [noise_var], 64)
+    return case
+
+
 def unused_rho_terms(case):
     """Matched-filter shifts of every bundle and cluster, with the rho term that RHO_EXP alone would give"""
     slots = detector.load_channel(case.regs, case.chn, detector.Status())
@@ -365,6 +437,30 @@ def unused_rho_terms(case):
                 rho_term = bundle.rho_exp - max(bundle.shifts[c]) - cluster.RHO_MARGIN
                 shifts.append((bundle.filter_shift[c], rho_term))
     return shifts
+
+
+def peak_positions(case):
+    """Part positions and signs at which a column's largest part lies, with the layer shifts"""
+    slots = detector.load_channel(case.regs, case.chn, detector.Status())
+    seen = set()
+    shifts = set()
+    for bundle in slots[0]["bundles"]:
+        for c in range(top.CLUSTERS):
+            shifts.update(bundle.shifts[c])
+            for u in range(top.LAYERS):
+                parts = [part for a in range(16) for part in bundle.coeffs[u][16 * c + a]]
+                largest = max(abs(part) for part in parts)
+                for position, part in enumerate(parts):
+                    if abs(part) == largest:
+                        seen.add((position, part < 0))
+    return seen, shifts
+
+
+def bundle_settings(case):
+    """Layer shifts, RHO and GAMMA of every bundle, in the order loaded"""
+    slots = detector.load_channel(case.regs, case.chn, detector.Status())
+    return [(tuple(tuple(shifts) for shifts in bundle.shifts), bundle.rho_mant, bundle.rho_exp, bundle.gamma)
+            for slot in slots for bundle in slot["bundles"]]
 
 
 def late_write_effect(case, outputs):
@@ -424,6 +520,8 @@ CASES = {
     "rho_change": case_rho_change,
     "edges": case_edges,
     "zero_rho": case_zero_rho,
+    "columns": case_columns,
+    "ahead": case_ahead,
 }
 
 
@@ -492,6 +590,20 @@ def main():
                 name, " ".join("%d/%d" % pair for pair in shifts)), flush=True)
             if any(t >= rho_term for t, rho_term in shifts):
                 print("case %s: a rho term would not raise t" % name)
+                return 1
+        if name == "columns":
+            # Check that a column's largest part lies at every part position in both signs.
+            seen, shifts = peak_positions(case)
+            print("case %s: largest parts at %d of 64 positions and signs, layer shifts %d to %d" % (
+                name, len(seen), min(shifts), max(shifts)), flush=True)
+            if len(seen) < 64:
+                return 1
+        if name == "ahead":
+            # Check that more bundles are loaded than there are physical slots, each set apart from the next.
+            settings = bundle_settings(case)
+            alike = sum(first == second for first, second in zip(settings, settings[1:]))
+            print("case %s: %d bundles, %d alike to the next" % (name, len(settings), alike), flush=True)
+            if len(settings) <= 64 or alike:
                 return 1
         sizes = write_case(case, outputs, os.path.join(arguments.out, name))
         print("case %s: %d output beats, %d bytes" % (name, len(outputs), sum(sizes.values())), flush=True)
