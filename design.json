@@ -91,11 +91,11 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=normal +case=basic,scales,edges,zero_rho +verilator+quiet",
+      "+test=normal +case=basic,scales,edges,zero_rho,columns +verilator+quiet",
       "+test=normal +case=rho_change +verilator+quiet",
       "+test=stalls +case=slots +seed=1 +verilator+quiet",
       "+test=stalls +case=rho_change +seed=2 +verilator+quiet",
-      "+test=holds +case=slots +verilator+quiet",
+      "+test=holds +case=slots,ahead +verilator+quiet",
       "+test=radio +case=full41 +repeat=2 +verilator+quiet",
       "+test=resets +case=slots +verilator+rand+reset+2 +verilator+seed+5 +verilator+quiet",
       "+test=errors +case=basic +verilator+quiet",

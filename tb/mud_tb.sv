@@ -4,7 +4,7 @@ module mud_tb;
   timeprecision 1ps;
 
   localparam int SMP_DEPTH = 32768;
-  localparam int CHN_DEPTH = 8192;
+  localparam int CHN_DEPTH = 16384;
   localparam int SYM_DEPTH = 8192;
   localparam int REG_DEPTH = 256;
   localparam int BUNDLE_BEATS = 129;
@@ -761,6 +761,7 @@ module mud_tb;
   task automatic test_holds();
     int stop;
     int late_slot;
+    int sent_before;
     if (slots < 3 || bundles < 3)
       fail("holds needs three slots of at least three bundles");
     program_registers(0);
@@ -802,6 +803,45 @@ module mud_tb;
     wait_symbols(u_sym.count, 60000, "end of traffic");
     end_checks(slots);
     reset_held_output();
+
+    sent_before = 1;
+    for (int i = 1; i < case_list.size(); i++) begin
+      switch_case(case_list[i]);
+      channel_ahead();
+      end_checks(sent_before + slots);
+      sent_before += slots;
+    end
+  endtask
+
+  // Load the channel of every slot before any sample, until all physical slots are taken and the
+  // next header is held off, then send the samples and check every output beat.
+  task automatic channel_ahead();
+    logic [31:0] data;
+    int waited = 0;
+    int taken;
+    u_sym.expect_limit = u_sym.count;
+    u_sym.enable = 1;
+    fork
+      feed_channel(u_chn.count);
+    join_none
+    note("channel sent ahead of the samples");
+    while (u_chn.sent < u_chn.count && u_chn.wait_run < 200 && waited < 200000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    taken = u_chn.sent / BUNDLE_BEATS;
+    if (u_chn.sent < u_chn.count) begin
+      read_register(ADDR_FREE_SLOTS, data);
+      if (u_chn.sent != PHYSICAL_SLOTS * BUNDLE_BEATS || data[6:0] != 0)
+        fail($sformatf("channel held off at beat %0d with FREE_SLOTS %0d, expected beat %0d and 0",
+                       u_chn.sent, data[6:0], PHYSICAL_SLOTS * BUNDLE_BEATS));
+      else
+        note($sformatf("next header held off with all %0d physical slots taken", PHYSICAL_SLOTS));
+    end else if (taken < PHYSICAL_SLOTS) begin
+      note($sformatf("whole channel of %0d bundles loaded ahead", taken));
+    end
+    u_smp.limit = u_smp.count;
+    wait_symbols(u_sym.count, 200000, "end of traffic");
   endtask
 
   // rst_core_n while an output beat waits for m_axis_sym_tready, then slot 0 again from its start
