@@ -110,7 +110,7 @@ Verilator prints no summary after the verdict.
    * - Plusargs
      - What the run does
      - Answers
-   * - ``+test=normal +case=basic,scales,edges,zero_rho``
+   * - ``+test=normal +case=basic,scales,edges,zero_rho,columns``
      - Register reset values, ``ID`` at a byte address with bits 1:0 set,
        and case ``basic``: two slots of two bundles and two symbols with
        every stream free, then ``STATUS``, ``SLOT_COUNT``, ``FREE_SLOTS`` and
@@ -122,6 +122,9 @@ Verilator prints no summary after the verdict.
        sparse channel that saturate ``m''``, ``q``, ``x``, ``z`` and
        ``lambda`` in both directions, with ``x`` beyond twice its range. Case
        ``zero_rho`` has a ``RHO`` with a zero mantissa and an exponent of 31.
+       Case ``columns`` has each column's largest part at every one of the
+       32 part positions in both signs, as a power of two or one below it,
+       so that every layer shift from -10 to 5 is found from a single part.
      - R7, S3
    * - ``+test=normal +case=rho_change``
      - ``RHO`` and ``GAMMA`` written before a chosen header of the next slot,
@@ -135,7 +138,7 @@ Verilator prints no summary after the verdict.
      - The same with other stall probabilities, while ``RHO`` and ``GAMMA``
        change between headers.
      - R1, S2
-   * - ``+test=holds +case=slots``
+   * - ``+test=holds +case=slots,ahead``
      - The sample stream stopped three beats into a subcarrier after bundle 1,
        where bundles 0 and 1 must come out during the stop, and at the end of
        slot 0, where the whole slot must come out. Then ``m_axis_sym_tready``
@@ -144,7 +147,12 @@ Verilator prints no summary after the verdict.
        the bundles loaded and the bundles sent. Last, ``rst_core_n`` while an
        output beat waits for ``m_axis_sym_tready``, after which ``CTRL``,
        ``SLOT_COUNT`` and ``FREE_SLOTS`` read their reset values and slot 0 is
-       sent again and checked from its first beat.
+       sent again and checked from its first beat. Case ``ahead`` follows:
+       66 slots of one bundle (24 subcarriers), each with its own channel
+       scale, ``RHO`` and ``GAMMA``. Its channel is sent before any sample,
+       so the 65th header must be held off with all 64 physical slots taken
+       and ``FREE_SLOTS`` reading 0. The samples then follow, and every
+       output beat is checked.
      - R1, R3
    * - ``+test=radio +case=full41 +repeat=2``
      - Two 41-bundle slots, with samples paced at one subcarrier per
@@ -304,8 +312,9 @@ Results on the RTL
 All ten runs were run on the RTL in Verilator (``--binary --timing``) and
 in the four-state simulator. Every output beat matched the model in both, and
 every run ended with ``BENCH PASS`` and exit status zero in the four-state
-simulator. The times are wall-clock seconds of the Verilator runs made one
-after another, 20.0 s together against the 40 s allowed.
+simulator. Cases ``columns`` and ``ahead`` have been run in Verilator only.
+The times are wall-clock seconds of the Verilator runs made one after
+another, 22.7 s together against the 40 s allowed.
 
 .. list-table::
    :header-rows: 1
@@ -315,10 +324,10 @@ after another, 20.0 s together against the 40 s allowed.
      - Verilator
      - Four-state
      - Figures
-   * - ``test=normal,case=basic,scales,edges,zero_rho``
-     - 1.1
+   * - ``test=normal,case=basic,scales,edges,zero_rho,columns``
+     - 1.4
      - pass
-     - pass
+     - pass (without ``columns``)
      -
    * - ``test=normal,case=rho_change``
      - 0.6
@@ -335,11 +344,12 @@ after another, 20.0 s together against the 40 s allowed.
      - pass
      - pass
      -
-   * - ``test=holds,case=slots``
-     - 1.4
+   * - ``test=holds,case=slots,ahead``
+     - 3.8
      - pass
-     - pass
-     - ``FREE_SLOTS`` 60 during the hold
+     - pass (without ``ahead``)
+     - ``FREE_SLOTS`` 60 during the hold, and 0 with the channel of
+       ``ahead`` held off at beat 8,256
    * - ``test=radio,case=full41,repeat=2``
      - 4.0
      - pass
@@ -500,6 +510,44 @@ the 20 in control logic.
        acceptance changes is cleared by the reset two cycles later, and only
        an APB read cut by ``rst_core_n``, whose data is unspecified, could
        see it.
+
+The cluster partition has a draw of its own over the cluster's modules, with
+the runs seen through ``u_cluster0``. There the runs catch 27 of the 30
+mutants drawn over all modules and 17 of the 20 in control logic.
+Case ``columns`` catches a stuck bit in the channel writer's magnitude of one
+coefficient part, which only a column whose largest part is that part, at a
+negative power of two of 2^10 or more, can show. Case ``ahead`` catches an
+inverted clock enable of physical slot 53's bundle parameters, which only a
+run with 54 bundles loaded at once, each with parameters of its own, can show.
+The changes below survive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Change
+     - Why the ports never show it
+   * - 4
+     - ``mud_frame_seq.sv``: ``dual_re`` stuck at one
+     - The read address follows the solve pipeline's tag, so every extra
+       read fetches the duals of the subcarrier in that stage again. The
+       vector unit takes the row only in the cycles of that subcarrier's own
+       solve, and its duals are written only after its consensus returns.
+   * - 12
+     - ``mud_round_shift.sv`` in the rounding of the ``rho`` term of ``q``:
+       left-shift clamp of 16 taken as 24
+     - The clamp acts only for a left shift above 16, which needs an exponent
+       of 16 or more in the ``rho`` term of ``q``. The matched-filter shift
+       ``t`` holds that exponent at ``15 - bitlen(RHO_MANT)`` or below (see
+       *Detection algorithm and number formats*, section Local solve), and
+       with a zero mantissa the product is zero.
+   * - 20
+     - ``mud_rf_64x64.sv``: write clock of a dual register file inverted
+     - The write moves to the falling edge, half a cycle early, with the
+       same registered address and data. The bench simulates without delays,
+       and no entry is read in the cycle in which it is written, so only the
+       timing of the write changes.
 
 Running the bench
 -----------------
