@@ -55,10 +55,23 @@ package mud_macro_fault_pkg;
   endfunction
 
   // Either target takes the same fault, so that two memories can fail together.
+  // Each memory's answer is kept until the targets change, because every
+  // access asks and the name match is slow.
+  bit matched[string];
+  string matched_target = "";
+  string matched_second = "";
+
   function automatic bit selects(string path);
     if (kind == FAULT_NONE)
       return 1'b0;
-    return names(path, target) || names(path, second_target);
+    if (target != matched_target || second_target != matched_second) begin
+      matched.delete();
+      matched_target = target;
+      matched_second = second_target;
+    end
+    if (!matched.exists(path))
+      matched[path] = names(path, target) || names(path, second_target);
+    return matched[path];
   endfunction
 
   // Apply a stuck cell to a word on its way out
