@@ -742,7 +742,18 @@ the SS corner:
 
 The top has the larger share although its metal is cheaper to add, because it
 carries the bumps lost to the keep-out. The split may move between the levels
-once both have measured drops, and the sum stays 3%. Peak power is the mean
+once both have measured drops, and the sum stays 3%.
+
+Both levels now have measured drops (*Runs*, section *First full pass*). The
+worst cluster instance drops 0.69% on VDD at peak in the cluster's whole
+sign-off run, 0.87% at 1.25 times peak, and the per-instance runs of the four
+clusters give 0.72% to 0.76% on an earlier layout. The top dropped 2.5% with
+the grid that the IR trial had sized, which is why its M5 and M7 straps were
+made denser and its M8 and M9 mesh wider; the solver then gave 1.44% at peak,
+1.8% at 1.25 times peak. Together that is about 2.7% of the 3%, and each
+level keeps some margin within its share, so the split stays at 2.0% and
+1.0%. The top's figure after the grid change is confirmed by its last whole
+run in *Runs*. Peak power is the mean
 over 30,000 cycles of full-rate detection on full-scale random data inside the
 sustained run.
 
