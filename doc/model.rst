@@ -175,8 +175,19 @@ and ``GAMMA`` is 128 (``gamma`` of one). SNR is per antenna and per layer,
      - 16-QAM, no noise, deviation 450 (largest coefficient near 1,500),
        ``RHO`` of ``0x001F0000``
      - 54 kB
+   * - ``columns``
+     - 4 bundles, 1 symbol, 1 slot
+     - each column's largest part at one of the 32 part positions in both
+       signs, as a power of two or one below it, so that the layer shifts
+       cover -10 to 5
+     - 108 kB
+   * - ``ahead``
+     - 66 slots of one bundle (24 subcarriers)
+     - every slot with its own channel scale, ``RHO`` and ``GAMMA``, for a
+       channel sent ahead of all samples until no physical slot is free
+     - 1.0 MB
 
-All seven cases take 2.3 MB.
+All nine cases take 3.4 MB.
 
 In ``scales`` each bundle has a ``RHO`` of its own, written before its header.
 
