@@ -7,34 +7,39 @@ and three local solves for every subcarrier, and a top level distributes the ant
 results into a consensus and orders the detected vectors for the demapper. It is implemented in ASAP7 at
 1.4 GHz, with 79 SRAM macros and a power grid fed from a 50 um bump array.
 
-<img src="runs/mud_top_placed.png" width="420" alt="mud_top placed, with its four clusters, the spine and the PLL keep-out">
+<img src="runs/mud_top_final.png" width="420" alt="mud_top final layout: four clusters, the spine between them and the PLL keep-out on the north edge">
 
-The design is **not signed off**. Both levels are placed and routed at full size; no whole sign-off run,
-GDS, equivalence proof or IR measurement exists yet. Open items stand in `signoff/pending`.
+The design is **not signed off**: no sign-off run has yet given SIGNOFF PASS at both levels. The state of
+the last whole runs is given below, and every open item stands in `signoff/pending` or below.
+
+The RTL is frozen at commit 2ac76d5. After it, an RTL change needs a reason from a sign-off report, a
+review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/README.rst` has the table of runs and a record
-of each. Timing is the flow's own at SS with 5% OCV and 20 ps setup uncertainty, not sign-off's.
+Each figure names the run that made it; `runs/README.rst` has the table of runs and a record of each.
+Sign-off figures are the sign-off command's own, at SS with 5% OCV and extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Slot goal: overhead + 27,216 x subcarrier cycles | at most 700,000 | 0 + 27,216 x 20.028 = 545,082 | bench runs `radio` and `workload`, sign-off `bench`, commit 031f2e9 |
-| clk_core, placed, cluster | WNS no worse than -36 ps | -8.9 ps | CI run in a fresh clone, commit ded9f24 (`runs/README.rst`) |
-| clk_core, placed, top | WNS no worse than -36 ps | +24.9 ps | CI run, commit ded9f24 |
-| clk_core, routed, cluster | WNS 0 | -10.2 ps, TNS -75 ps (open) | CI run, commit ded9f24 |
-| clk_core, routed, top | WNS 0, no router violations | +20.2 ps, 4 router violations (open) | CI run, commit ded9f24 |
-| Hold, worst of SS and FF | 0 | +5.4 ps cluster, +6.6 ps top (routed) | CI run, commit ded9f24 |
-| Consensus round trip | at most 10 cycles | 8 cycles (simulation) | `doc/specification.rst`, section Consensus loop |
-| SLVT share | at most 28% of cells | cluster 26.1% placed, 30.1% routed (open); top 15.7% routed | CI run, commit ded9f24 |
-| Static IR drop, cluster | 0.8% at peak | 0.30% (trial on the empty floorplan, estimated power) | `runs/ir_trial.rst` |
-| Static IR drop, top | 1.6% at peak | about 1.2% (trial, estimated power) | `runs/ir_trial.rst` |
-| Cells, cluster | 144,000 (locked), about 110,000 for sign-off | 96,240 synthesized | CI run, commit ded9f24 |
-| Cells, top | 60,000 (locked) | 33,185 synthesized | CI run, commit ded9f24 |
-| Partition utilization | 63% at the start | 63% sizing, 65% placed, 66% routed | CI run, commit ded9f24 |
-| Outline | about 1.6:1 | 636.3 x 401.8 um, 1.58:1 | `runs/timing_fixes.rst` |
-| Detection error against floating-point ADMM | none stated | about -42 dB; 256-QAM SER 3.3e-4 at 15 dB | `doc/model.rst` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | sign-off `mutants`, commit ded9f24 |
+| Slot goal: overhead + 27,216 x subcarrier cycles | at most 700,000 | 0 + 27,216 x 20.028 = 545,082 | sign-off `bench` and `goals`, top level |
+| clk_core setup, cluster | 0 | +4.4 ps | whole cluster sign-off run, bd3253e |
+| clk_core setup, top | 0 | +13.2 ps (before the grid change); the flow reads +26.0 ps after it | whole top sign-off run, a35aa61; flow, eb80a07 |
+| Hold, both modes, SS and FF | 0 | +3.4 ps cluster, +6.9 ps top | the same runs |
+| Flat timing across the hierarchy, both modes, SS and FF | 0 | +7.7 ps setup, +7.0 ps hold between registers | `make flat-timing`, 45982d6 |
+| Consensus round trip | at most 10 cycles | 9 registers, 8 cycles | `make consensus-latency` on the final netlists |
+| SLVT share | at most 28% of cells | cluster 17.7%, top 16.3% | `make slvt-share` on the final databases |
+| Static IR drop, cluster | 0.8% at peak | 0.69% (worst instance of four: 0.76% on the layout before the M5 change) | cluster sign-off run, bd3253e; `make ir-instances` |
+| Static IR drop, top | 1.6% at peak | 2.50% in the first run; 1.44% from the solver after the grid change | top sign-off run, a35aa61; `runs/first_full_pass.rst` |
+| Router violations | 0 | 0 at both levels | both runs |
+| DRC and LVS | clean | cluster clean; top failed on a GDS merge fault, since fixed | both runs |
+| Cells, cluster | 144,000 (locked), about 110,000 for sign-off | 99,759 synthesized, 126,243 placed | cluster run, bd3253e |
+| Cells, top | 60,000 (locked) | 33,319 synthesized | top run, a35aa61 |
+| Partition utilization | 63% at the start | 68% final | cluster run, bd3253e |
+| Outline | about 1.6:1 | 636.3 x 401.8 um, 1.58:1 | `doc/specification.rst` |
+| Coverage | 90% of lines and branches | cluster 99.6% and 99.2%, top 99.4% and 99.0% | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | cluster 27 of 30 and 17 of 20, top 27 of 30 and 17 of 20 | sign-off `mutants` (cluster on a copy, see *Runs*) |
+| Detection error against floating-point ADMM | none stated | 0.2 to 1.1 dB per layer with layers 29 dB apart | `doc/model.rst`, section Layers far apart |
 
 ## Layout of the repository
 
@@ -43,39 +48,43 @@ of each. Timing is the flow's own at SS with 5% OCV and 20 ps setup uncertainty,
 | `rtl/` | SystemVerilog: `common/` wrappers for SRAMs, clock gates and synchronizers, `cluster/` the partition, `top/` the top level |
 | `model/` | bit-accurate Python model, floating-point reference and the test-case generator |
 | `tests/cases/` | generated test cases for the testbench |
-| `tb/` | top-level testbench; `tb/macros/` simulation models of the four SRAM types |
+| `tb/` | top-level testbench; `tb/macros/` simulation models of the four SRAM types; `tb/netlist/` netlist testbenches |
 | `constraints/` | SDC for each level and mode (func, shift) |
-| `flow/` | layout scripts per level and stage, and the scan swap and stitch |
-| `tools/` | everything that names the team's tools: synthesis script, make include, hooks, versions (see `tools/README.rst`) |
+| `flow/` | layout scripts per level and stage (floorplan, grid, placement, clock tree, routing, ECO, final), and the scan swap and stitch |
+| `tools/` | everything that names the team's tools: synthesis script, make includes, hooks, versions (see `tools/README.rst`) |
+| `mk/` | make include of the project's analysis checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | project checks, pictures, the IR trial and the test command |
+| `scripts/` | project checks, the GDS merge, pictures and the test command |
 | `doc/` | specification, interface, number formats, integration notes, verification and the design review |
-| `runs/` | table of runs, run records and pictures |
+| `runs/` | table of runs, run records, pictures and the recorded sign-off figures |
 
 ## Building and testing
 
-You need the installed tools of the build machine (synthesis, layout, simulation, equivalence, OpenROAD and
-Verilator), the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the sign-off command `signoff`, which
-judges every level and which the project needs. `tools/README.rst` says which tool runs each step.
+You need the installed tools of the build machine (synthesis, layout, simulation, equivalence, OpenROAD,
+KLayout's Python module and Verilator), the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
+sign-off command `signoff`, which judges every level and which the project needs. `tools/README.rst`
+says which tool runs each step.
 
-    make route            # synthesis, floorplan, placement, clock tree and routing of both levels
-    make pictures         # pictures of the placed levels in runs/
-    make early            # early sign-off on the placed levels
-    make signoff          # whole sign-off of both levels
+    make final            # both levels from synthesis to the final database, netlist and GDS
+    make views            # hand-off views of both levels: LEF, Liberty and SPEF per corner, netlist, SDC
+    make equiv            # equivalence of the synthesized and final netlists with the RTL
+    make netlist-sims     # scan flush, four-state reset, MBIST and TAP simulations on the final netlists
+    make analysis         # flat timing, SLVT share, clock trees, consensus round trip, per-instance IR
+    make pictures         # pictures of the placed and final levels in runs/
+    make signoff          # whole sign-off of both levels, then the checks above
     make test             # the test command that CI runs
 
-`make test` runs the model's check of every case, `signoff run --only lock,design,bench` on both levels,
-the mutation run, the flow through detailed routing with a gate that fails on router violations or
-negative slack not named in `signoff/pending`, the floorplan and scan check, and early sign-off on the
-placed levels. It ends in a line of passed and failed steps.
+`make test` runs the model's check of every case, `signoff run --only lock,design,bench` and coverage
+on both levels, the mutation run, the flow through the final stage with a gate that fails on router
+violations or negative slack not named in `signoff/pending`, equivalence of both levels, the floorplan
+and scan check, and early sign-off on the placed levels. It ends in a line of passed and failed steps. A
+run in a fresh clone with an empty HOME gave 11 passed, 0 failed in 34 minutes (commit d2f101b).
 
 ## State
 
-Closed: the specification, model and RTL at full size with LANES fixed at 16; a testbench that passes
-all twelve runs on the RTL and catches mutants above the bar; both levels placed within 5% of the period
-and routed.
+See *Runs*, section *Last whole runs*, for the verdicts of the last whole sign-off runs of both levels.
 
-Open, each with its figure in `signoff/pending`: routed cluster timing and SLVT share, the top's router
-violations, GDS, DRC and LVS, crossings, IR drop, equivalence, flat timing, scan flush and four-state
-reset simulations, the matched-filter margin found by the review of the changes, and the missing LANES
-parameter. The RTL is not frozen.
+Open:
+
+* The LANES parameter is missing: the lane count is fixed at 16 (listed in `signoff/pending`).
+* The signed-off state needs one `make signoff` run that gives SIGNOFF PASS at both levels.
