@@ -22,29 +22,35 @@ Hand-off views
      - ``mud_top``
      - ``mud_cluster``
    * - GDS
-     - merged with the clusters' GDS
-     - yes
+     - merged with the clusters' GDS, ``build/mud_top/6_final.gds``
+     - ``build/mud_cluster/6_final.gds``
    * - LEF abstract
-     - yes, the one you place
-     - yes
-   * - Liberty (SS and FF)
-     - yes
-     - yes
+     - ``views/mud_top.lef``, the one you place
+     - ``views/mud_cluster.lef``
+   * - Liberty (SS, TT and FF)
+     - ``views/mud_top_SS.lib`` and the others
+     - ``views/mud_cluster_SS.lib`` and the others
    * - netlist
-     - final, with scan chains
-     - final, with scan chains
+     - ``views/mud_top.v``, final, with scan chains
+     - ``views/mud_cluster.v``, final, with scan chains
    * - SPEF
-     - yes
-     - yes
+     - ``views/mud_top_SS.spef`` and the others
+     - ``views/mud_cluster_SS.spef`` and the others
    * - SDC
-     - func and shift
-     - func and shift
+     - ``views/mud_top.sdc`` (func)
+     - ``views/mud_cluster.sdc`` (func)
 
-With them come the per-instance IR maps at peak workload, and the MBIST and
-TAP simulations on the final netlist. ``make`` builds every view from the
-repository (see its README for the targets). The SRAM macros are the kit's
-``fakeram`` abstracts, whose Liberty is typical-only, so timing and power
-that rest on them are estimates.
+``make final views`` builds all of them from the repository into each level's
+build folder. Each Liberty view is written in a session of its own with one
+corner loaded, from the SDC without driving cells, so that the fast view has
+the fast clock-to-output. The shift-mode constraints are in
+``constraints/LEVEL.shift.sdc``. The kit has one set of extraction rules, so
+the three SPEF files of a level hold the same wires. With the views come the
+per-instance IR maps at peak workload (``runs/ir_u_cluster0.png`` to
+``runs/ir_u_cluster3.png``) and the MBIST and TAP simulations on the final
+netlists (``make netlist-sims``). The SRAM macros are the kit's ``fakeram``
+abstracts, whose Liberty is typical-only, so timing and power that rest on
+them are estimates.
 
 
 Clocks
