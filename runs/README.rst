@@ -210,3 +210,23 @@ something.
      - 0
      - 26%
      - first_full_pass.rst
+   * - mud_cluster
+     - 350de58, frozen RTL, whole sign-off run: SIGNOFF PASS
+     - final database and GDS, ECO
+     - sign-off 4.4
+     - 0
+     - sign-off 3.4
+     - none reported
+     - 0
+     - 68%
+     - last_whole_runs.rst
+   * - mud_top
+     - 350de58, whole sign-off run: 28 passed, levels failed
+     - final database and GDS, ECO
+     - sign-off 21.7
+     - 0
+     - sign-off 6.2
+     - none reported
+     - 0
+     - 26%
+     - last_whole_runs.rst

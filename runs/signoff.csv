@@ -19,17 +19,17 @@ mud_top,bench_peak_end_ns,23782.4
 mud_top,bench_peak_start_ns,2362.4
 mud_top,bench_slot_overhead_cycles,0
 mud_top,bench_subcarrier_cycles,20.028
-mud_top,cell_area_um2,6645.67
+mud_top,cell_area_um2,6821.18
 mud_top,core_area_um2,217150
 mud_top,die_area_um2,255633
 mud_top,excepted_endpoints,600
 mud_top,exceptions,22
-mud_top,hold_slack_ns,0.006863
+mud_top,hold_slack_ns,0.006172
 mud_top,max_delays_ns,0.714
 mud_top,period_ns,0.714
-mud_top,power_mw,508.894
-mud_top,setup_slack_ns,0.013166
+mud_top,power_mw,45.7324
+mud_top,setup_slack_ns,0.021688
 mud_top,slot_cycles,545082
 mud_top,synth_cells,33319
 mud_top,timed_endpoints,40892
-mud_top,wire_length_um,628605
+mud_top,wire_length_um,640517

@@ -9,8 +9,9 @@ results into a consensus and orders the detected vectors for the demapper. It is
 
 <img src="runs/mud_top_final.png" width="420" alt="mud_top final layout: four clusters, the spine between them and the PLL keep-out on the north edge">
 
-The design is **not signed off**: no sign-off run has yet given SIGNOFF PASS at both levels. The state of
-the last whole runs is given below, and every open item stands in `signoff/pending` or below.
+The design is **not signed off**. In the last whole runs (commit 350de58) `mud_cluster` gives SIGNOFF
+PASS, and `mud_top` passes 28 checks and fails only `levels`, which did not accept the cluster's run
+beside it (`runs/last_whole_runs.rst`). Every open item stands in `signoff/pending`.
 
 The RTL is frozen at commit 2ac76d5. After it, an RTL change needs a reason from a sign-off report, a
 review finding or a failing test.
@@ -23,22 +24,22 @@ Sign-off figures are the sign-off command's own, at SS with 5% OCV and extracted
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Slot goal: overhead + 27,216 x subcarrier cycles | at most 700,000 | 0 + 27,216 x 20.028 = 545,082 | sign-off `bench` and `goals`, top level |
-| clk_core setup, cluster | 0 | +4.4 ps | whole cluster sign-off run, bd3253e |
-| clk_core setup, top | 0 | +13.2 ps (before the grid change); the flow reads +26.0 ps after it | whole top sign-off run, a35aa61; flow, eb80a07 |
-| Hold, both modes, SS and FF | 0 | +3.4 ps cluster, +6.9 ps top | the same runs |
+| clk_core setup, cluster | 0 | +4.4 ps | whole cluster sign-off run, 350de58 (PASS) |
+| clk_core setup, top | 0 | +21.7 ps | whole top sign-off run, 350de58 |
+| Hold, both modes, SS and FF | 0 | +3.4 ps cluster, +6.2 ps top | the same runs |
 | Flat timing across the hierarchy, both modes, SS and FF | 0 | +7.7 ps setup, +7.0 ps hold between registers | `make flat-timing`, 45982d6 |
 | Consensus round trip | at most 10 cycles | 9 registers, 8 cycles | `make consensus-latency` on the final netlists |
 | SLVT share | at most 28% of cells | cluster 17.7%, top 16.3% | `make slvt-share` on the final databases |
-| Static IR drop, cluster | 0.8% at peak | 0.69% (worst instance of four: 0.76% on the layout before the M5 change) | cluster sign-off run, bd3253e; `make ir-instances` |
-| Static IR drop, top | 1.6% at peak | 2.50% in the first run; 1.44% from the solver after the grid change | top sign-off run, a35aa61; `runs/first_full_pass.rst` |
-| Router violations | 0 | 0 at both levels | both runs |
-| DRC and LVS | clean | cluster clean; top failed on a GDS merge fault, since fixed | both runs |
+| Static IR drop, cluster | 0.8% at peak | 0.69% (worst instance of four: 0.76% on the layout before the M5 change) | cluster sign-off run, 350de58; `make ir-instances` |
+| Static IR drop, top | 1.6% at peak | 1.44% from the sign-off solver script with the clusters' power (the last run's 0.57% leaves it out) | `runs/first_full_pass.rst`, `runs/last_whole_runs.rst` |
+| Router violations | 0 | 0 at both levels | last whole runs, 350de58 |
+| DRC and LVS | clean | clean at both levels | last whole runs, 350de58 |
 | Cells, cluster | 144,000 (locked), about 110,000 for sign-off | 99,759 synthesized, 126,243 placed | cluster run, bd3253e |
 | Cells, top | 60,000 (locked) | 33,319 synthesized | top run, a35aa61 |
 | Partition utilization | 63% at the start | 68% final | cluster run, bd3253e |
 | Outline | about 1.6:1 | 636.3 x 401.8 um, 1.58:1 | `doc/specification.rst` |
 | Coverage | 90% of lines and branches | cluster 99.6% and 99.2%, top 99.4% and 99.0% | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control logic | cluster 27 of 30 and 17 of 20, top 27 of 30 and 17 of 20 | sign-off `mutants` (cluster on a copy, see *Runs*) |
+| Mutants | 85% of 30, 70% of 20 in control logic | cluster 28 of 30 and 19 of 20, top 27 of 30 and 17 of 20 | last whole runs, 350de58 |
 | Detection error against floating-point ADMM | none stated | 0.2 to 1.1 dB per layer with layers 29 dB apart | `doc/model.rst`, section Layers far apart |
 
 ## Layout of the repository
@@ -86,5 +87,6 @@ See *Runs*, section *Last whole runs*, for the verdicts of the last whole sign-o
 
 Open:
 
+* The top's `levels` check, and with it the top's drop with the clusters' power in a sign-off run.
 * The LANES parameter is missing: the lane count is fixed at 16 (listed in `signoff/pending`).
 * The signed-off state needs one `make signoff` run that gives SIGNOFF PASS at both levels.
