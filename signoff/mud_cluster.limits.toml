@@ -31,3 +31,8 @@ uncertainty_ns = [0.008, 0.020]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.020]
+
+# outline: the core that 63% utilization gives the frozen RTL, 270.0 x 189.0 um inside a 1.08 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 52100

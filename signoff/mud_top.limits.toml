@@ -101,3 +101,8 @@ load_ff = 10.0
 figure = "slot_cycles"
 value = "bench_slot_overhead_cycles + 27216 * bench_subcarrier_cycles"
 max = 700000
+
+# outline: two cluster columns at 63% utilization and the 92 um spine, 636.3 x 401.8 um (1.58:1)
+[[goal]]
+figure = "die_area_um2"
+max = 256000
