@@ -53,6 +53,9 @@ module mud_chn_writer (
   logic        [1:0]   fifo_tail;
   logic        [1:0]   fifo_count;
   logic                fifo_push;
+  logic        [383:0] head_row;
+  logic        [5:0]   head_slot;
+  logic        [2:0]   head_layer;
   logic                write_clk;
 
   assign coefficient_beat = beat_valid && !beat_header;
@@ -280,11 +283,37 @@ module mud_chn_writer (
   // The frame leaves at most eight cycles without a write slot, so the row in
   // assembly always finds its entry free
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(round_active && (round_quarter == 2'd0) && (fifo_count == 2'd3)));
+
+  // The pointers wrap at entry 2, so the default branch of the head select is never used
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) (fifo_head != 2'd3) && (fifo_tail != 2'd3));
 `endif
 
+  // Select the head entry
+  // Code 3 of the head pointer is never reached from reset but can be shifted
+  // in by scan, so it reads entry 0 rather than past the end of the queue.
+  always_comb begin
+    case (fifo_head)
+      2'd1: begin
+        head_row = fifo_row[1];
+        head_slot = fifo_slot[1];
+        head_layer = fifo_layer[1];
+      end
+      2'd2: begin
+        head_row = fifo_row[2];
+        head_slot = fifo_slot[2];
+        head_layer = fifo_layer[2];
+      end
+      default: begin
+        head_row = fifo_row[0];
+        head_slot = fifo_slot[0];
+        head_layer = fifo_layer[0];
+      end
+    endcase
+  end
+
   assign write_request = fifo_count != 2'd0;
-  assign write_slot = fifo_slot[fifo_head];
-  assign write_layer = fifo_layer[fifo_head];
+  assign write_slot = head_slot;
+  assign write_layer = head_layer;
 
   // Load the memory write data
   mud_clock_gate u_write_gate (
@@ -295,7 +324,7 @@ module mud_chn_writer (
   );
 
   always_ff @(posedge write_clk) begin
-    write_data <= fifo_row[fifo_head];
+    write_data <= head_row;
   end
 
   // Queue the slot for inversion once its last layer is written
