@@ -186,15 +186,30 @@ early: place
 	signoff run signoff/mud_cluster.toml --early $(BUILD)/mud_cluster/3_place.def
 	signoff run signoff/mud_top.toml --early $(BUILD)/mud_top/3_place.def
 
-# whole sign-off of both levels, then the project's own checks
-# Every part runs even when an earlier one fails, and the target fails if any did.
+# whole sign-off of each level, the cluster before the top
+# The top's run reads the cluster's report, so it starts only after the cluster's run has ended. Under make -j2
+# the top's layout runs beside the cluster's sign-off. Each level's exit status is kept, so that every part
+# runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_CHECKS ?= analysis netlist-sims equiv
-signoff: final views
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_FLAGS  ?=
+SIGNOFF_STATUS  = $(BUILD)/signoff_status
+$(SIGNOFF_STATUS)/mud_cluster: cluster-final cluster-views FORCE
+	@mkdir -p $(@D)
+	signoff run signoff/mud_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $@
+$(SIGNOFF_STATUS)/mud_top: top-final top-views $(SIGNOFF_STATUS)/mud_cluster FORCE
+	@mkdir -p $(@D)
+	signoff run signoff/mud_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $@
+signoff-cluster: $(SIGNOFF_STATUS)/mud_cluster
+signoff-top:     $(SIGNOFF_STATUS)/mud_top
+signoff: $(SIGNOFF_STATUS)/mud_cluster $(SIGNOFF_STATUS)/mud_top
 	status=0; \
-	signoff run signoff/mud_cluster.toml || status=1; \
-	signoff run signoff/mud_top.toml || status=1; \
 	$(MAKE) $(SIGNOFF_CHECKS) || status=1; \
+	for level in mud_cluster mud_top; do \
+		[ "$$(cat $(SIGNOFF_STATUS)/$$level)" = 0 ] || { echo "signoff: $$level did not pass"; status=1; }; \
+	done; \
 	exit $$status
+.PHONY: signoff-cluster signoff-top
 
 ci: final equiv check early
 
