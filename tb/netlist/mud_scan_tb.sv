@@ -107,6 +107,8 @@ module mud_scan_tb;
 
   initial begin
     int shifts;
+    realtime first_rise;
+    realtime measured;
     void'($value$plusargs("chains=%s", table_file));
     read_table();
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -116,6 +118,17 @@ module mud_scan_tb;
       end
     end
     shifts = longest + TAIL;
+
+    // measure the shift clock, which must be the shift mode's 5 ns (200 MHz)
+    @(posedge clock);
+    first_rise = $realtime;
+    @(posedge clock);
+    measured = $realtime - first_rise;
+    if (measured != 5.0) begin
+      $fatal(1, "SCAN FAIL: shift clock period %0.3f ns, expected 5.000 ns", measured);
+    end
+    $display("%0t scan: shift clock period %0.3f ns (%0.0f MHz) on clk_core, pclk and tck", $time, measured,
+             1000.0 / measured);
     $display("%0t scan: shifting %0d cycles, longest chain %0d flops", $time, shifts, longest);
 
     // shift every chain at once; inputs change and outputs are read at the falling edge
