@@ -55,11 +55,16 @@ netlist-mbist: netlist-inputs $(NETSIM_CELLS)/cells.f
 	$(NETSIM_RUN) $(NETSIM_DIR)/mbist.log "NETLIST PASS" -- \
 		$(SIM) $(NETSIM_GATES) $(NETSIM_EXTRA) $(NETSIM_TOP) +test=mbist +release=minimum
 
+# a stuck cell in each of the 79 memories in turn
+netlist-mbist-map: netlist-inputs $(NETSIM_CELLS)/cells.f
+	$(NETSIM_RUN) $(NETSIM_DIR)/mbist_map.log "NETLIST PASS" -- \
+		$(SIM) $(NETSIM_GATES) $(NETSIM_EXTRA) $(NETSIM_TOP) +test=mbist_map +release=minimum
+
 netlist-tap: netlist-inputs $(NETSIM_CELLS)/cells.f
 	$(NETSIM_RUN) $(NETSIM_DIR)/tap.log "NETLIST PASS" -- \
 		$(SIM) $(NETSIM_GATES) $(NETSIM_EXTRA) $(NETSIM_TOP) +test=tap +release=minimum
 
 # all of them, one at a time
-netlist-sims: netlist-scan netlist-mbist netlist-tap netlist-reset
+netlist-sims: netlist-scan scan-share netlist-mbist netlist-mbist-map netlist-tap netlist-reset
 .NOTPARALLEL: netlist-sims
-.PHONY: netlist-inputs netlist-scan netlist-reset netlist-mbist netlist-tap netlist-sims
+.PHONY: netlist-inputs netlist-scan netlist-reset netlist-mbist netlist-mbist-map netlist-tap netlist-sims
