@@ -9,8 +9,8 @@ ANALYSIS_QUIET  = grep -v -E '^(read |\[INFO|\[WARNING STA-11[24][02])|generated
 analysis_db = $(firstword $(wildcard $(BUILD)/$(1)/6_final.odb) $(BUILD)/$(1)/5_route.odb)
 analysis_macro_libs = $(foreach m,$(MACROS_$(1)),$(BUILD)/macros/$(m).lib)
 
-.PHONY: analysis flat-timing slvt-share clock-report consensus-latency ir-instances
-analysis: flat-timing slvt-share clock-report consensus-latency ir-instances
+.PHONY: analysis flat-timing slvt-share clock-report consensus-latency ir-instances cell-kinds
+analysis: flat-timing slvt-share clock-report consensus-latency ir-instances cell-kinds
 
 # netlist and parasitics of each level, redone when the database is newer
 $(ANALYSIS_FLAT)/%.spef: FORCE
@@ -41,6 +41,16 @@ slvt-share:
 	$(foreach l,$(ANALYSIS_LEVELS),ANALYSIS_LEVEL=$(l) ANALYSIS_DB=$(call analysis_db,$(l)) \
 		$(PNR) scripts/slvt_share.tcl 2>&1 | $(ANALYSIS_QUIET) || failed=1;) \
 	if [ $$failed = 0 ]; then echo "slvt share: pass"; else echo "slvt share: FAIL"; exit 1; fi
+
+# placed cells of each level by kind, at every stage
+CELL_KINDS_LEFS = $(foreach v,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(v)_1x_220121a.lef)
+cell-kinds:
+	@mkdir -p $(ANALYSIS)
+	@failed=0; \
+	$(foreach l,$(ANALYSIS_LEVELS),$(PYTHON) scripts/cell_kinds.py --level $(l) --build $(BUILD)/$(l) \
+		--lef $(CELL_KINDS_LEFS) $(foreach m,$(MACROS_$(l)),$(KIT_LEF)/$(m).lef) $(BLOCK_LEFS_$(l)) \
+		| tee $(ANALYSIS)/cell_kinds_$(l).txt || failed=1;) \
+	if [ $$failed = 0 ]; then echo "cell kinds: pass"; else echo "cell kinds: FAIL"; exit 1; fi
 
 # utilization, insertion delay and skew of each level at each corner
 clock-report: $(ANALYSIS_NETLISTS) | $(MACRO_LIBS)
