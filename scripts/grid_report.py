@@ -17,7 +17,7 @@ class Failure(Exception):
 
 
 def sections(path):
-    """Header statements, VIAS, COMPONENTS of blocks and SPECIALNETS of a DEF, read in one pass."""
+    """Header statements, VIAS, COMPONENTS, M9 BLOCKAGES and SPECIALNETS of a DEF, read in one pass."""
     header = {}
     vias = {}
     components = {}
@@ -37,7 +37,7 @@ def sections(path):
                     header["die"] = (*points[0], *points[1])
                 elif text.startswith("DESIGN "):
                     header["design"] = text.split()[1]
-                elif text.split(" ")[0] in ("VIAS", "COMPONENTS", "SPECIALNETS"):
+                elif text.split(" ")[0] in ("VIAS", "COMPONENTS", "BLOCKAGES", "SPECIALNETS"):
                     section = text.split(" ")[0]
                 continue
             if text == f"END {section}":
@@ -49,6 +49,10 @@ def sections(path):
                     name = statement.split()[1]
                     vias[name] = statement
                     statement = ""
+            elif section == "BLOCKAGES":
+                if text.startswith("- LAYER M9 RECT"):
+                    points = [(int(x), int(y)) for x, y in POINT.findall(text)]
+                    header.setdefault("keepouts", []).append((*points[0], *points[1]))
             elif section == "COMPONENTS":
                 fields = text.split()
                 if len(fields) >= 10 and fields[0] == "-" and fields[4] in ("FIXED", "PLACED"):
@@ -254,8 +258,6 @@ def main():
     parser.add_argument("--block-lef", action="append", default=[], help="LEF of a hardened block placed in the level")
     parser.add_argument("--bumps", help="bump list of the level (net, x, y, size in um)")
     parser.add_argument("--sources", help="sign-off feed points of the level (TOML)")
-    parser.add_argument("--keepout", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"),
-                        help="PLL keep-out in um, drawn on the bump map")
     parser.add_argument("--picture", help="PNG file for the bump map")
     args = parser.parse_args()
 
@@ -266,6 +268,9 @@ def main():
     die_um = tuple(value / dbu for value in die)
     print(f"{header['design']}: die {die_um[2] - die_um[0]:.3f} x {die_um[3] - die_um[1]:.3f} um, "
           f"{len(wires)} special wires, {len(placed_vias)} special vias")
+    keepouts = [tuple(value / dbu for value in box) for box in header.get("keepouts", [])]
+    for x1, y1, x2, y2 in keepouts:
+        print(f"M9 keep-out {x1:.3f} {y1:.3f} to {x2:.3f} {y2:.3f} ({x2 - x1:.1f} x {y2 - y1:.1f} um)")
 
     # straps by layer and net
     print()
@@ -353,8 +358,14 @@ def main():
         print()
         print(f"bumps: {len(bumps)} ({nets['VDD']} VDD, {nets['VSS']} VSS) on a {len(xs)} x {len(ys)} array, "
               f"pitch {' and '.join(f'{p:g}' for p in sorted(pitches))} um, "
-              f"{len(xs) * len(ys) - len(bumps)} sites empty, rails {'alternate' if alternating else 'DO NOT alternate'}")
+              f"{len(xs) * len(ys) - len(bumps)} of {len(xs) * len(ys)} sites empty, "
+              f"rails {'alternate' if alternating else 'DO NOT alternate'}")
         print(f"first column at x {xs[0]:.3f} um, first row at y {ys[0]:.3f} um, footprint {bumps[0][3]:g} um")
+        for x, y in ((x, y) for x in xs for y in ys if (x, y) not in sites):
+            where = [box for box in keepouts if box[0] < x < box[2] and box[1] < y < box[3]]
+            print(f"empty site at {x:.3f} {y:.3f}: {'inside the M9 keep-out' if where else 'OUTSIDE any keep-out'}")
+            if not where:
+                raise Failure(f"the bump site at {x:.3f} {y:.3f} is empty but outside the keep-out")
         if not alternating:
             raise Failure("neighbouring bumps share a rail")
     if args.sources:
@@ -380,8 +391,8 @@ def main():
     if args.picture:
         if not bumps:
             raise Failure("--picture needs --bumps")
-        draw(args.picture, die_um, {k: tuple(v / dbu for v in b) for k, b in boxes.items()}, args.keepout, bumps,
-             header["design"])
+        draw(args.picture, die_um, {k: tuple(v / dbu for v in b) for k, b in boxes.items()},
+             keepouts[0] if keepouts else None, bumps, header["design"])
         print(f"\nbump map: {args.picture}")
     print("grid report: done", file=sys.stderr)
 
