@@ -388,6 +388,58 @@ The reset run also passes from other random starts (``+verilator+seed+6``
 and ``7``). In the four-state simulator the assertions of the channel writer,
 the slot queue and the beat FIFO are held off until their reset is known.
 
+Results on the final netlists
+-----------------------------
+
+``make netlist-sims`` runs MBIST, the TAP, the resets and a scan flush on the
+final netlists in the four-state simulator, and measures the scan share of
+both netlists. *Netlist simulations* gives each run's checks. Every run
+passed on the netlists of the last whole runs, built from commit 350de58,
+with the benches of commit b9de1a6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Target
+     - What it covers
+     - Pass lines
+   * - ``netlist-scan``
+     - All 38 chains flushed from the top's ports at the shift mode's 5 ns,
+       which the bench measures on its shift clock.
+     - ``38 chains flushed``, ``SCAN PASS``
+   * - ``scan-share``
+     - Scanned flops over all flops at both levels. The ten unscanned flops
+       (the first two stages of both reset synchronizers and six TAP flops,
+       all with asynchronous resets) each match a listed reason.
+     - 100.000% in ``mud_cluster``, 99.887% in ``mud_top``, 99.991% over the
+       whole design, ``scan share: pass``
+   * - ``netlist-mbist``
+     - Clean runs from APB and from the TAP, and a fault in each memory type
+       and each cluster (memories 3, 31, 43, 70, 76 and 78), with the rules
+       for two failing memories, each reported on APB and on the TAP. The
+       stream readies stay low while busy.
+     - ``NETLIST PASS mbist``
+   * - ``netlist-mbist-map``
+     - A stuck cell in each of the 79 memories in turn, each reported with
+       its own number on both interfaces and placed in exactly the macro that
+       the number names.
+     - ``79 memories reported with their own numbers``, ``NETLIST PASS
+       mbist_map``
+   * - ``netlist-tap``
+     - IDCODE from the first ``tck`` edge after ``trst_n``, every instruction
+       code with its register length and capture, the pause states, IDCODE
+       through a two-device chain with ``tdo`` launched at the rising edge,
+       and a TAP-started run aborted by ``trst_n``, by Test-Logic-Reset from
+       TMS and by loading IDCODE.
+     - ``NETLIST PASS tap``
+   * - ``netlist-reset``
+     - No control output unknown after the resets at their minimum lengths,
+       on the RTL and on the netlists in both release orders.
+     - ``NETLIST PASS reset``
+
+The netlist runs have no delays, so they say nothing on timing.
+
 Not covered
 -----------
 
@@ -398,10 +450,11 @@ Not covered
 * A channel header accepted in the few cycles in which an MBIST request
   reaches the core, so that ``det_idle`` falls during the eight cycles of
   settling and MBIST must wait again.
-* Memory faults in the other 71 memories. The eight faulted memories cover
-  every cluster engine and both memory groups of the top engine, all four
-  memory models, both fault kinds and the three rules for the first failing
-  memory.
+* Memory faults in the other 71 memories on the RTL. The eight faulted
+  memories cover every cluster engine and both memory groups of the top
+  engine, all four memory models, both fault kinds and the three rules for
+  the first failing memory. On the final netlists every memory is faulted in
+  turn (see *Results on the final netlists*).
 
 Coverage
 --------
