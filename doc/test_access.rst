@@ -198,7 +198,7 @@ once: TMS 0, 1, 0, 0 reaches Shift-DR with the IDCODE captured.
      - 32-bit identification
    * - ``1000``
      - ``MBIST_CTRL``
-     - 1 bit, ``START``
+     - 1 bit, ``START``, captures zero
    * - ``1001``
      - ``MBIST_STATUS``
      - 12 bits, capture only
