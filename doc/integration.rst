@@ -1,7 +1,7 @@
 Margarite-MUD integration notes
 ===============================
 
-Margarite-MUD (module ``mud_top``) is a hard block of about 562 x 356 um that
+Margarite-MUD (module ``mud_top``) is a hard block of 636.3 x 401.8 um that
 detects the uplink layers of one 60 MHz carrier. The baseband chip carries two
 instances, one for each carrier, and they share nothing but the chip's clocks,
 resets, APB and TAP network. Each instance contains four placements of the
@@ -15,42 +15,49 @@ and where the block departs from what you may expect.
 Hand-off views
 --------------
 
+``make handoff`` builds every view of both levels through ``make final views``
+and copies them into one folder a level, ``build/handoff/mud_top`` and
+``build/handoff/mud_cluster``. ``LEVEL`` stands for the level's name.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``mud_top``
-     - ``mud_cluster``
-   * - GDS
-     - merged with the clusters' GDS, ``build/mud_top/6_final.gds``
-     - ``build/mud_cluster/6_final.gds``
-   * - LEF abstract
-     - ``views/mud_top.lef``, the one you place
-     - ``views/mud_cluster.lef``
-   * - Liberty (SS, TT and FF)
-     - ``views/mud_top_SS.lib`` and the others
-     - ``views/mud_cluster_SS.lib`` and the others
-   * - netlist
-     - ``views/mud_top.v``, final, with scan chains
-     - ``views/mud_cluster.v``, final, with scan chains
-   * - SPEF
-     - ``views/mud_top_SS.spef`` and the others
-     - ``views/mud_cluster_SS.spef`` and the others
-   * - SDC
-     - ``views/mud_top.sdc`` (func)
-     - ``views/mud_cluster.sdc`` (func)
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - the layout; the top's is merged with the clusters' GDS
+   * - ``LEVEL.v``
+     - the final netlist with scan chains, for timing
+   * - ``LEVEL_power.v``
+     - the same netlist with VDD and VSS on every cell, fill, tap and decap
+       cells included, for LVS and power-aware simulation
+   * - ``LEVEL.lef``
+     - the abstract; ``mud_top.lef`` is the one you place
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - the timing model of each corner
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the parasitics of each corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode, written from the final database with
+       the port budgets resolved to delays
+   * - ``LEVEL_grid.def``
+     - the power grid: supply pins, via definitions and special nets of the
+       final DEF
+   * - ``MANIFEST.json``
+     - the size and sha256 of every file, the commit and whether the
+       checkout was clean, and the sign-off run that judged the level (its
+       report, verdict and the GDS digest that it judged), or "not judged"
 
-``make final views`` builds all of them from the repository into each level's
-build folder. Each Liberty view is written in a session of its own with one
-corner loaded, from the SDC without driving cells, so that the fast view has
-the fast clock-to-output. The shift-mode constraints are in
-``constraints/LEVEL.shift.sdc``. The kit has one set of extraction rules, so
-the three SPEF files of a level hold the same wires. With the views come the
-per-instance IR maps at peak workload (``runs/ir_u_cluster0.png`` to
-``runs/ir_u_cluster3.png``) and the MBIST and TAP simulations on the final
-netlists (``make netlist-sims``). The SRAM macros are the kit's ``fakeram``
-abstracts, whose Liberty is typical-only, so timing and power that rest on
-them are estimates.
+Each Liberty view is written in a session of its own with one corner loaded,
+from the SDC without driving cells, so that the fast view has the fast
+clock-to-output. The kit has one set of extraction rules, so the three SPEF
+files of a level hold the same wires. Check the GDS digest in the manifest
+against the one that the sign-off run judged before you use a folder. With
+the views come the per-instance IR maps at peak workload
+(``runs/ir_u_cluster0.png`` to ``runs/ir_u_cluster3.png``) and the MBIST and
+TAP simulations on the final netlists (``make netlist-sims``). The SRAM macros
+are the kit's ``fakeram`` abstracts, whose Liberty is typical-only, so timing
+and power that rest on them are estimates.
 
 
 Clocks
@@ -226,12 +233,13 @@ block.
 The PLL keep-out is 80 x 60 um, centred on the north edge. It holds no cells,
 straps or bumps of the block, and you place the chip's clock PLL there.
 
-The static IR limit is 3% per rail at 1.25 times peak-workload power, with
-2.0% taken by the top's grid and 1.0% by a cluster's. These are the on-die
-share of the part's guardband. The drop across the package and the chip's
-supply network is yours and is not part of it. The SRAM macros' power is the
-full-access estimate, 196 mW for the block. The power of the whole block at
-peak comes from the sustained workload and is given with the IR maps.
+The block draws about 510 mW at its peak workload at SS, 638 mW at 1.25
+times peak. The static IR limit of 3% per rail at 1.25 times peak power is the
+on-die share of the part's Vmin guardband, shared between the top's grid and
+the clusters'. The drop across the package and the chip's supply network is
+yours and is not part of it. The power of each level, the measured drops and
+what the share means for your test program are given in *Margarite-MUD power
+and IR drop*, and the grid and the bump map in *Margarite-MUD power grid*.
 
 
 Scan
