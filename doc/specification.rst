@@ -96,8 +96,8 @@ Units
    * - Unit
      - Function
    * - lane array
-     - ``LANES`` complex multipliers (16 planned), the matched-filter adder
-       tree and the two 8-input solve trees.
+     - 16 complex multipliers, the matched-filter adder tree and the two
+       8-input solve trees.
    * - inversion engine
      - Gram matrix (576 complex products) and the regularized 8x8 Hermitian
        inverse of one bundle, with one reciprocal unit, in at most 750 cycles.
@@ -105,8 +105,7 @@ Units
      - Forms ``m + rho (z - lambda)`` and updates ``lambda``, two complex
        values a cycle.
    * - frame sequencer
-     - Runs the frame (20 cycles at 16 lanes) and arbitrates the memory
-       ports.
+     - Runs the 20-cycle frame and arbitrates the memory ports.
    * - channel writer
      - Per-layer shift, rounding and row assembly of the channel beats.
    * - sample buffer
@@ -277,76 +276,6 @@ A subcarrier is in the clusters for six frames and in the fusion node and
 output path for a few cycles more, so about eight subcarriers are in flight.
 Their state lives in the 64-row register files, indexed by the tag (the issue
 count modulo 64), which leaves room for the spacing to grow.
-
-Lane count
-~~~~~~~~~~
-
-The number of lanes is the parameter ``LANES`` of ``mud_cluster``. It is 16
-as planned, and the requirements accept 8 to 18. Elaboration stops with an
-error for any other value. The top instantiates the cluster without an
-override, so another count is chosen by defining the macro ``MUD_LANES``,
-which the parameter takes as its default.
-
-A memory row always holds 16 coefficients. With fewer lanes, the lane array
-takes each row in ``PASSES = ceil(16 / LANES)`` passes, one a cycle. In pass
-``k`` lane ``j`` multiplies the coefficient at row position
-``k x LANES + j``, and a lane whose position lies past 15 adds nothing. The
-products are added by row position in the same two 8-position trees as at 16
-lanes, and the trees' sums are carried over the passes of a row. Each
-matched-filter output and each solve pair therefore leaves the array once
-every ``PASSES`` cycles, with the same value bit for bit as at 16 lanes,
-because the same products are added. Every step of the frame (a cycle of the
-table above) lasts ``PASSES`` cycles, so a frame takes ``20 x PASSES``
-cycles.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``LANES``
-     - ``PASSES``
-     - Lanes built
-     - Frame cycles
-     - Slot cycles without overhead
-   * - 8 to 15
-     - 2
-     - ``LANES``
-     - 40
-     - 1,088,640
-   * - 16
-     - 1
-     - 16
-     - 20
-     - 544,320
-   * - 17 and 18
-     - 1
-     - 16
-     - 20
-     - 544,320
-
-At 17 and 18 lanes, a lane past the sixteenth would never get a coefficient.
-Those lanes are not built, and the cluster is the 16-lane one.
-
-The memories are read in every pass of a step, the same row again, so the
-channel writer and the inversion engine keep 12 x ``PASSES`` and the engine's
-inverse writes 8 x ``PASSES`` free cycles a frame. Only the last pass of a
-step hands its token to the vector unit, which therefore works unchanged at
-every lane count. The consensus of solve ``k`` has 88 cycles instead of 44
-before solve ``k+1`` starts. One margin shrinks with two passes. Solve 1 reads
-its operand from the held matched-filter vector ``q_hold``, and the next
-subcarrier's matched filter replaces that vector. At 16 lanes the last read is
-in frame cycle 14 and the replacement in cycle 20. At two passes they fall in
-cycles 26 and 28.
-
-The top must start frames at the cluster's frame length. The fusion node and
-the output buffer follow the valid and pair labels of the consensus and need
-no change at any lane count. The antenna distribution counts a sample-buffer
-entry as free 20 cycles after its issue, while the cluster releases it 11
-cycles after the issue at one pass and 19 at two, so that count stays behind
-the cluster at both frame lengths. The issue control, however, starts a frame
-every 20 cycles (``FRAME_CYCLES`` in ``mud_issue_ctrl``). As built, the top
-therefore runs a cluster of 16 to 18 lanes, and a cluster of 8 to 15 lanes
-needs the issue control's frame set to 40 cycles as well. *Runs*, section
-*Lane counts*, gives the runs at each count.
 
 
 Bundle slots
@@ -684,13 +613,9 @@ boundary. Both come from the testbench's ``FIGURE`` lines of those names. At
 20 cycles a subcarrier the goal leaves 700,000 - 544,320 = 155,680 cycles for
 the overhead. With no overhead it allows up to 25.7 cycles a subcarrier.
 
-A full-rate subcarrier takes one frame, so a slot takes
-``slot_overhead_cycles + 27,216 x 20 x PASSES`` cycles (see `Lane count`_).
-Even with no overhead the goal needs a frame of at most 25 cycles, which only
-one pass gives, that is 16 to 18 lanes. At 8 to 15 lanes a frame takes 40
-cycles and a slot at least 1,088,640 cycles, 388,640 over the goal. Sixteen
-lanes are therefore kept as the planned value. Seventeen and eighteen give
-the same cluster, because the lanes past the sixteenth are not built.
+At 8 lanes a frame takes 40 cycles and a slot 1,088,640 cycles, which misses
+the goal, so 16 lanes are planned. The requirements accept 8 to 18 lanes, but
+only 8 and 16 divide a 16-coefficient row.
 
 Inversion
 ~~~~~~~~~
