@@ -48,6 +48,9 @@ module mud_netlist_tb;
   // ports
   logic s_axis_smp_tready;
   logic s_axis_chn_tready;
+  logic [127:0] chn_tdata = '0;
+  logic chn_tvalid = 1'b0;
+  logic chn_tlast = 1'b0;
   logic [255:0] m_axis_sym_tdata;
   logic m_axis_sym_tvalid;
   logic m_axis_sym_tlast;
@@ -72,10 +75,10 @@ module mud_netlist_tb;
     .s_axis_smp_tvalid (1'b0),
     .s_axis_smp_tready (s_axis_smp_tready),
     .s_axis_smp_tlast  (1'b0),
-    .s_axis_chn_tdata  (128'd0),
-    .s_axis_chn_tvalid (1'b0),
+    .s_axis_chn_tdata  (chn_tdata),
+    .s_axis_chn_tvalid (chn_tvalid),
     .s_axis_chn_tready (s_axis_chn_tready),
-    .s_axis_chn_tlast  (1'b0),
+    .s_axis_chn_tlast  (chn_tlast),
     .m_axis_sym_tdata  (m_axis_sym_tdata),
     .m_axis_sym_tvalid (m_axis_sym_tvalid),
     .m_axis_sym_tready (1'b1),
@@ -832,6 +835,77 @@ module mud_netlist_tb;
     write_register(ADDR_STATUS, 32'h18);
   endtask
 
+  // Send one channel bundle: a header with the bundle index, then 128 coefficient beats.
+  // Beats change a quarter period after the clk_core edge, and a beat counts as taken at the next edge when
+  // tready was high before it.
+  task automatic send_bundle(input int bundle);
+    bit ready;
+    int waited;
+    @(posedge clk_core);
+    #(core_period / 4.0);
+    for (int beat = 0; beat < 129; beat++) begin
+      chn_tvalid = 1'b1;
+      chn_tdata = (beat == 0) ? {90'd0, 6'(bundle), 32'h0000_0100} : {4{16'(beat), 16'(64 - beat)}};
+      chn_tlast = (beat == 128);
+      waited = 0;
+      do begin
+        ready = s_axis_chn_tready;
+        @(posedge clk_core);
+        #(core_period / 4.0);
+        waited++;
+      end while (!ready && waited < 2000);
+      if (!ready) begin
+        fail($sformatf("channel beat %0d of bundle %0d not taken in %0d cycles", beat, bundle, waited));
+        break;
+      end
+    end
+    chn_tvalid = 1'b0;
+    chn_tlast = 1'b0;
+  endtask
+
+  // With a bundle loaded, a request waits in PENDING. trst_n drops a TAP request at once, and rst_core_n
+  // drops an APB one.
+  task automatic mbist_pending_with_traffic();
+    logic [11:0] status;
+    logic [31:0] data;
+    realtime cut;
+    enable_detection();
+    send_bundle(0);
+    expect_register(ADDR_FREE_SLOTS, 32'd63, 32'hFFFF_FFFF);
+    tap_start_mbist();
+    for (int poll = 0; poll < 4; poll++) begin
+      tap_status(status);
+      if (status[3:0] !== 4'b0001)
+        fail($sformatf("TAP MBIST_STATUS %03h with a bundle loaded, expected PENDING alone", status));
+    end
+    read_register(ADDR_MBIST_STATUS, data);
+    if (data[3:0] !== 4'b0001)
+      fail($sformatf("MBIST_STATUS %08h with a bundle loaded, expected PENDING alone", data));
+    else
+      note("TAP request pending while a bundle is loaded");
+    cut = $realtime;
+    reset_tap(1);
+    read_register(ADDR_MBIST_STATUS, data);
+    if (data[3:0] !== 4'b0000)
+      fail($sformatf("MBIST_STATUS %08h %0.0f ns after trst_n, expected the pending request dropped", data,
+                     $realtime - cut));
+    else
+      note($sformatf("pending TAP request dropped by trst_n, MBIST_STATUS %08h %0.0f ns later", data,
+                     $realtime - cut));
+    tap_reset_by_tms();
+
+    write_register(ADDR_MBIST_CTRL, 32'h1);
+    repeat (200) @(posedge clk_core);
+    read_register(ADDR_MBIST_STATUS, data);
+    if (data[3:0] !== 4'b0001)
+      fail($sformatf("MBIST_STATUS %08h after an APB request with a bundle loaded, expected PENDING alone", data));
+    reset_core(16);
+    repeat (8) @(posedge pclk);
+    expect_register(ADDR_MBIST_STATUS, 32'h0, 32'hFFFF_FFFF);
+    expect_register(ADDR_FREE_SLOTS, 32'd64, 32'hFFFF_FFFF);
+    note("pending APB request dropped by rst_core_n, every physical slot free again");
+  endtask
+
   // A TAP request made while the core is in reset waits, and the core drops it when it leaves reset.
   task automatic tap_request_in_core_reset();
     logic [11:0] status;
@@ -1005,6 +1079,9 @@ module mud_netlist_tb;
 
     note("APB-started MBIST through trst_n, five TMS ones and instruction changes");
     apb_mbist_through_tap_reset();
+
+    note("MBIST requests pending while a channel bundle is loaded");
+    mbist_pending_with_traffic();
 
     note("TAP MBIST request while rst_core_n is low");
     tap_request_in_core_reset();
