@@ -66,7 +66,7 @@ Top:
    macros and blocks             11           11           11           11           11           11           11           213874
    placed cells               33319        33319        38798        41255        42813        42877        42877
    their area, um2             5021         5665         6176         6420         6817         6821         6821
-   growth                        +0           +0       +5479        +7936        +9494        +9558        +9558
+   growth                        +0           +0        +5479        +7936        +9494        +9558        +9558
 
 Setup repair replaces synthesized cells as well as adding its own, so its share of the growth is its
 own cells less the synthesized cells that are gone:
