@@ -5,9 +5,7 @@ The detector draws about 510 mW at its peak workload at the SS corner (0.63 V,
 100 C): about 116 mW in each of the four clusters and 46 mW in the top's own
 logic and memories. Static IR drop is limited to 3% of the supply per rail at
 1.25 times that power, shared between the top's grid and the grid of each
-cluster. This document gives the power of each level, the measured drop of
-each instance against its share, and where that share sits in the part's Vmin
-guardband. The grid itself is described in *Margarite-MUD power grid*.
+cluster. The grid itself is described in *Margarite-MUD power grid*.
 
 
 Peak power
@@ -77,9 +75,9 @@ and IR checks with that cluster report in place (*Runs*, *Closure*, section
 The top's levels check), on the same layouts. Its own logic, clock and SRAM
 figures equal those of its last whole run to the tenth of a mW, and it counts
 each cluster at 116.2 mW. The per-instance runs of ``make ir-instances`` gave
-119.8 to 120.3 mW for each cluster with its own activity, on earlier layouts
-(*Runs*, section *First full pass*), which would put the detector at about
-526 mW. The closure run will settle which figure stands.
+119.8 to 120.3 mW for each cluster with its own activity (*Runs*, section
+*First full pass*; three on the layout before the M5 change, ``u_cluster3``
+on the final one), which would put the detector at about 526 mW. The closure run will settle which figure stands.
 
 The tables in this document are printed by ``scripts/power_tables.py`` from
 the sign-off reports. After a new run you can regenerate them, for example:
