@@ -43,6 +43,8 @@ and copies them into one folder a level, ``build/handoff/mud_top`` and
    * - ``LEVEL_grid.def``
      - the power grid: supply pins, via definitions and special nets of the
        final DEF
+   * - ``mud_top_bumps.txt``
+     - the top's bumps, one a line: rail, centre x and y and pad size in um
    * - ``MANIFEST.json``
      - the size and sha256 of every file, the commit and whether the
        checkout was clean, and the sign-off run that judged the level (its

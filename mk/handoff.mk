@@ -12,7 +12,12 @@ handoff_files = \
 	$(foreach c,SS TT FF,$(1)_$(c).lib=$(BUILD)/$(1)/views/$(1)_$(c).lib $(1)_$(c).spef=$(BUILD)/$(1)/views/$(1)_$(c).spef) \
 	$(1).func.sdc=$(BUILD)/$(1)/views/$(1).sdc \
 	$(1).shift.sdc=$(BUILD)/$(1)/views/$(1).shift.sdc \
-	$(1)_grid.def=$(BUILD)/$(1)/views/$(1)_grid.def
+	$(1)_grid.def=$(BUILD)/$(1)/views/$(1)_grid.def \
+	$(HANDOFF_EXTRA_$(1))
+
+# the top's bump list, which its grid script writes at the floorplan
+HANDOFF_EXTRA_mud_top = mud_top_bumps.txt=$(BUILD)/mud_top/bumps.txt
+$(BUILD)/mud_top/bumps.txt: $(BUILD)/mud_top/2_floorplan.odb
 
 # power netlist, shift SDC and grid DEF beside the corner views
 # The corner views come from the LEF's recipe. The layout environment is expanded in the recipe, because the Makefile defines it after this include.
