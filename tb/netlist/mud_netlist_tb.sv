@@ -863,36 +863,44 @@ module mud_netlist_tb;
     chn_tlast = 1'b0;
   endtask
 
-  // With a bundle loaded, a request waits in PENDING. trst_n drops a TAP request at once, and rst_core_n
-  // drops an APB one.
+  // With a bundle loaded, a request waits in PENDING. Loading IDCODE, five TMS ones and trst_n each drop a
+  // TAP request at once, and rst_core_n drops an APB one.
   task automatic mbist_pending_with_traffic();
     logic [11:0] status;
     logic [31:0] data;
     realtime cut;
+    string cuts [3] = '{"IDCODE", "five TMS ones", "trst_n"};
     enable_detection();
     send_bundle(0);
     expect_register(ADDR_FREE_SLOTS, 32'd63, 32'hFFFF_FFFF);
-    tap_start_mbist();
-    for (int poll = 0; poll < 4; poll++) begin
-      tap_status(status);
-      if (status[3:0] !== 4'b0001)
-        fail($sformatf("TAP MBIST_STATUS %03h with a bundle loaded, expected PENDING alone", status));
+    foreach (cuts[i]) begin
+      tap_start_mbist();
+      for (int poll = 0; poll < 3; poll++) begin
+        tap_status(status);
+        if (status[3:0] !== 4'b0001)
+          fail($sformatf("TAP MBIST_STATUS %03h with a bundle loaded, expected PENDING alone", status));
+      end
+      read_register(ADDR_MBIST_STATUS, data);
+      if (data[3:0] !== 4'b0001)
+        fail($sformatf("MBIST_STATUS %08h with a bundle loaded, expected PENDING alone", data));
+      cut = $realtime;
+      if (cuts[i] == "trst_n") begin
+        reset_tap(1);
+      end else if (cuts[i] == "IDCODE") begin
+        tap_instruction(IR_IDCODE);
+        cut = $realtime - tck_period;
+      end else begin
+        tap_modes(8'b11111, 5);
+      end
+      read_register(ADDR_MBIST_STATUS, data);
+      if (data[3:0] !== 4'b0000)
+        fail($sformatf("MBIST_STATUS %08h %0.0f ns after %s, expected the pending request dropped", data,
+                       $realtime - cut, cuts[i]));
+      else
+        note($sformatf("pending TAP request dropped by %s, MBIST_STATUS %08h %0.0f ns later", cuts[i], data,
+                       $realtime - cut));
+      tap_reset_by_tms();
     end
-    read_register(ADDR_MBIST_STATUS, data);
-    if (data[3:0] !== 4'b0001)
-      fail($sformatf("MBIST_STATUS %08h with a bundle loaded, expected PENDING alone", data));
-    else
-      note("TAP request pending while a bundle is loaded");
-    cut = $realtime;
-    reset_tap(1);
-    read_register(ADDR_MBIST_STATUS, data);
-    if (data[3:0] !== 4'b0000)
-      fail($sformatf("MBIST_STATUS %08h %0.0f ns after trst_n, expected the pending request dropped", data,
-                     $realtime - cut));
-    else
-      note($sformatf("pending TAP request dropped by trst_n, MBIST_STATUS %08h %0.0f ns later", data,
-                     $realtime - cut));
-    tap_reset_by_tms();
 
     write_register(ADDR_MBIST_CTRL, 32'h1);
     repeat (200) @(posedge clk_core);
