@@ -395,7 +395,7 @@ Results on the final netlists
 final netlists in the four-state simulator, and measures the scan share of
 both netlists. *Netlist simulations* gives each run's checks. Every run
 passed on the netlists of the last whole runs, built from commit 350de58,
-with the benches of commit c5f5b8b.
+with the benches of commit a7f1e9c.
 
 .. list-table::
    :header-rows: 1
@@ -432,8 +432,8 @@ with the benches of commit c5f5b8b.
        through a two-device chain with ``tdo`` launched at the rising edge,
        a TAP-started run aborted by ``trst_n``, by Test-Logic-Reset from TMS
        and by loading IDCODE, and requests that wait in ``PENDING`` while a
-       channel bundle is loaded until ``trst_n`` or ``rst_core_n`` drops
-       them.
+       channel bundle is loaded until each of these, or ``rst_core_n``,
+       drops them.
      - ``NETLIST PASS tap``
    * - ``netlist-reset``
      - No control output unknown after the resets at their minimum lengths,
