@@ -152,6 +152,114 @@ foreach inst [$block getInsts] {
 }
 judge [expr {[llength $faults] == 0}] "macros placed and oriented ([llength $faults] faults: [lrange $faults 0 4])"
 
+# channels between macros and blocks
+# A channel is the gap across which a macro or block edge faces another, or faces the core edge, when
+# it is narrower than the core that way. Each is cut where the facing object changes. Gaps under a
+# row height and slivers under 2 um long come from edges that place_macro moved onto a row or track,
+# and are left out.
+set bound [expr {$level eq "mud_cluster" ? $core : $die}]
+set objects {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend objects [list [string map {\\ ""} [$inst getName]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set row_height [expr {round(0.27 * $dbu)}]
+
+# find the gaps along x, each as {from to x1 y1 x2 y2}
+proc gaps_along_x {objects x1 y1 x2 y2} {
+    set gaps {}
+    foreach source [concat [list [list "core edge" $x1 $y1 $x1 $y2]] $objects] {
+        lassign $source name left bottom right top
+        set open [list [list [expr {max($bottom, $y1)}] [expr {min($top, $y2)}]]]
+        set facing {}
+        foreach other $objects {
+            lassign $other other_name other_left other_bottom other_right other_top
+            if {$other_left >= $right && $other_bottom < $top && $other_top > $bottom} {
+                lappend facing $other
+            }
+        }
+        foreach other [concat [lsort -integer -index 1 $facing] [list [list "core edge" $x2 $y1 $x2 $y2]]] {
+            lassign $other other_name other_left other_bottom other_right other_top
+            set still {}
+            foreach span $open {
+                lassign $span low high
+                if {$high <= $other_bottom || $low >= $other_top} {
+                    lappend still $span
+                    continue
+                }
+                lappend gaps [list $name $other_name $right [expr {max($low, $other_bottom)}] $other_left [expr {min($high, $other_top)}]]
+                if {$low < $other_bottom} { lappend still [list $low $other_bottom] }
+                if {$high > $other_top} { lappend still [list $other_top $high] }
+            }
+            set open $still
+        }
+    }
+    return $gaps
+}
+
+# gather the channels of both directions, the ones along y found on swapped coordinates
+set channels {}
+foreach gap [gaps_along_x $objects [$bound xMin] [$bound yMin] [$bound xMax] [$bound yMax]] {
+    lassign $gap from to x1 y1 x2 y2
+    if {$x2 - $x1 >= $row_height && $x2 - $x1 < [$bound dx] && $y2 - $y1 >= 2 * $dbu} {
+        lappend channels [list $from $to $x1 $y1 $x2 $y2 [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    }
+}
+set swapped [lmap object $objects { lassign $object name x1 y1 x2 y2; list $name $y1 $x1 $y2 $x2 }]
+foreach gap [gaps_along_x $swapped [$bound yMin] [$bound xMin] [$bound yMax] [$bound xMax]] {
+    lassign $gap from to y1 x1 y2 x2
+    if {$y2 - $y1 >= $row_height && $y2 - $y1 < [$bound dy] && $x2 - $x1 >= 2 * $dbu} {
+        lappend channels [list $from $to $x1 $y1 $x2 $y2 [expr {$y2 - $y1}] [expr {$x2 - $x1}]]
+    }
+}
+
+# count the rows and the placed cells of each channel
+# Taps, fill and decap stand in every row, so they do not count as cells that the channel holds.
+set rows [lmap row [$block getRows] { set box [$row getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+set centers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set box [$inst getBBox]
+    lappend centers [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set wide_empty {}
+set wide_bare {}
+set widest_bare 0.0
+foreach channel $channels {
+    lassign $channel from to x1 y1 x2 y2 width length
+    set row_count 0
+    # A row counts when it overlaps the channel by half a row height or more both ways.
+    foreach row $rows {
+        lassign $row row_x1 row_y1 row_x2 row_y2
+        if {min($row_x2, $x2) - max($row_x1, $x1) >= $row_height / 2 && min($row_y2, $y2) - max($row_y1, $y1) >= $row_height / 2} {
+            incr row_count
+        }
+    }
+    set cell_count 0
+    foreach {x y} $centers {
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            incr cell_count
+        }
+    }
+    set label [format "%s to %s, %.2f um wide, %.2f um long" $from $to [um $width] [um $length]]
+    puts "channel $label: $row_count rows, $cell_count cells"
+    if {$width > 12 * $dbu && $cell_count == 0} {
+        lappend wide_empty $label
+    }
+    if {$row_count == 0} {
+        set widest_bare [expr {max($widest_bare, [um $width])}]
+        if {$width > 12 * $dbu} {
+            lappend wide_bare $label
+        }
+    }
+}
+judge [expr {[llength $channels] > 0 && [llength $wide_empty] == 0}] \
+    "[llength $channels] channels, every one over 12 um holds placed cells ([llength $wide_empty] empty: [lrange $wide_empty 0 2])"
+judge [expr {[llength $channels] > 0 && [llength $wide_bare] == 0}] \
+    [format "channels without rows at most 12 um (widest %.2f um; %d wider: %s)" $widest_bare [llength $wide_bare] [lrange $wide_bare 0 2]]
+
 # PLL keep-out at the top
 if {$level eq "mud_top"} {
     set x1 [expr {round(($die_width / 2 - 40.0) * $dbu)}]
