@@ -604,6 +604,46 @@ The changes below survive.
        and no entry is read in the cycle in which it is written, so only the
        timing of the write changes.
 
+Floorplan check
+---------------
+
+``make check`` runs ``scripts/check_floorplan.tcl`` on each level's routed
+DEF, or its placed one before routing. Besides utilization, pin sides, macro
+placement, the PLL keep-out, the supply and signal layers and the scan
+chains, it finds every channel: a gap across which a macro or block edge
+faces another one, or the core edge, and which is narrower than the core in
+that direction. It prints each channel with its width, length, rows and
+placed cells (taps, fill and decap are not counted), and fails when a channel
+over 12 um holds no placed cell or a channel without rows is over 12 um. On
+the final layouts of commit 350de58 it finds 29 channels in the cluster and
+27 at the top, and both levels pass. The widest channel without rows is a
+10 um memory pin channel, and the top's two mid-height channels (19.42 um)
+hold 4,520 and 4,887 cells.
+
+The check was seen to fail on a copy of the top's ``5_route.def`` in which
+every logic cell of the two mid-height channels was moved into the spine,
+with the rows left in place. You run it by hand from the project's root with
+the environment that ``make check`` gives the top (``make -n -o place check``
+prints it), with ``FLOW_BUILD`` set to the folder of the copy, which also
+holds the top's ``bumps.txt``:
+
+.. code-block:: sh
+
+   FLOW_LEVEL=mud_top FLOW_BUILD=$COPY ... openroad -no_splash -exit scripts/check_floorplan.tcl
+
+.. code-block:: text
+
+   channel u_cluster0 to u_cluster1, 19.42 um wide, 272.16 um long: 56 rows, 0 cells
+   channel u_cluster2 to u_cluster3, 19.42 um wide, 272.16 um long: 56 rows, 0 cells
+   FAIL: 27 channels, every one over 12 um holds placed cells (2 empty: {u_cluster0 to u_cluster1, 19.42 um wide, 272.16 um long} {u_cluster2 to u_cluster3, 19.42 um wide, 272.16 um long})
+   pass: channels without rows at most 12 um (widest 10.00 um; 0 wider: )
+   floorplan check: 1 failed
+
+With the rows at the height of those channels removed too, the second rule
+fails as well (``FAIL: channels without rows at most 12 um (widest 20.02 um;
+4 wider: ...)``), because the band between the output buffer and the gain
+memory loses its rows with them.
+
 Running the bench
 -----------------
 
