@@ -68,6 +68,10 @@ Top:
    their area, um2             5021         5665         6176         6420         6817         6821         6821
    growth                        +0           +0        +5479        +7936        +9494        +9558        +9558
 
+The port buffers fall by 71 at the cluster's routing stage because its repair put a ``rebuffer`` or
+a hold buffer in place of the port buffer, as at ``chn_data[51]``, which now drives ``rebuffer1514``.
+Every input port that switches still drives one buffer.
+
 Setup repair replaces synthesized cells as well as adding its own, so its share of the growth is its
 own cells less the synthesized cells that are gone:
 
@@ -245,6 +249,11 @@ Both fixes belong in the flow and were not run; the savings are estimates.
 #. Repair hold after global routing to the ECO's 3 ps margin instead of 5 ps. That pass found no
    violation at either level and added 2,571 and 1,527 buffers, and the ECO repairs hold again on
    extracted wires.
+
+Independent of the cause, the kit's delay cells (``HB1xp67`` to ``HB4xp67``, with layout, LEF and
+Liberty) would take the place of runs of two or three buffers: ``HB4xp67_ASAP7_75t_R`` delays 35 to
+42 ps at FF at light load against 14 to 17 ps for ``BUFx2_ASAP7_75t_R``, at the area of one
+``BUFx4``. The layout's don't-use pattern ``*xp*_ASAP7*`` bars them today.
 
 The input-port runs at the top need the cause above first. A rerun of the top's routing stage that
 prints the reference register of the input delays and its latency would settle it.
