@@ -618,7 +618,10 @@ over 12 um holds no placed cell or a channel without rows is over 12 um. On
 the final layouts of commit 350de58 it finds 29 channels in the cluster and
 27 at the top, and both levels pass. The widest channel without rows is a
 10 um memory pin channel, and the top's two mid-height channels (19.42 um)
-hold 4,520 and 4,887 cells.
+hold 4,520 and 4,887 cells. The check does not hold a channel with rows to
+the specification's 14 um minimum, which the top does not meet: its two
+10.5 um lanes between the output buffer and the east clusters have rows
+without taps and hold 1,046 and 820 cells.
 
 The check was seen to fail on a copy of the top's ``5_route.def`` in which
 every logic cell of the two mid-height channels was moved into the spine,
