@@ -1,6 +1,12 @@
 // Cluster partition
 
-module mud_cluster (
+module mud_cluster #(
+`ifdef MUD_LANES
+  parameter int LANES = `MUD_LANES
+`else
+  parameter int LANES = 16
+`endif
+) (
   input  logic         clk_core,
   input  logic         rst_n,
   input  logic         smp_valid,
@@ -45,6 +51,10 @@ module mud_cluster (
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out
 );
+
+  // Lanes below 16 take each row in two passes
+  localparam int PASSES = (16 + LANES - 1) / LANES;
+  localparam int PASS_BITS = (PASSES > 1) ? $clog2(PASSES) : 1;
 
   logic         clk;
   logic         reset_n;
@@ -171,6 +181,7 @@ module mud_cluster (
   // Datapath
   logic [383:0] samples;
   logic         sample_release;
+  logic [PASS_BITS-1:0] lane_pass;
   logic         lane_matched_filter;
   logic         lane_use_hold;
   logic [191:0] q_hold;
@@ -210,6 +221,16 @@ module mud_cluster (
   logic          rf_we;
   logic [5:0]    rf_waddr;
   logic [63:0]   rf_wdata;
+
+  // Refuse a lane count outside the specification's range
+  if (LANES < 8 || LANES > 18) begin : g_lanes_range
+    $fatal(1, "mud_cluster: LANES is %0d, outside the range of 8 to 18", LANES);
+
+    // Stop the simulation too, because a simulator may take the line above as a warning
+    initial begin
+      assert (0) else $fatal(1, "mud_cluster: LANES is %0d, outside the range of 8 to 18", LANES);
+    end
+  end
 
   assign clk = clk_core;
 
@@ -370,7 +391,10 @@ module mud_cluster (
   );
 
   // Frame sequencer
-  mud_frame_seq u_frame_seq (
+  mud_frame_seq #(
+    .LANES    (LANES),
+    .PASS_BITS(PASS_BITS)
+  ) u_frame_seq (
     .clk                  (clk),
     .rst_n                (reset_n),
     .scan_en              (scan_en),
@@ -411,6 +435,7 @@ module mud_cluster (
     .operand_raddr        (operand_raddr),
     .dual_re              (dual_re),
     .dual_raddr           (dual_raddr),
+    .lane_pass            (lane_pass),
     .lane_matched_filter  (lane_matched_filter),
     .lane_use_hold        (lane_use_hold),
     .sample_release       (sample_release),
@@ -611,10 +636,14 @@ module mud_cluster (
   end
 
   // Lane array
-  mud_lane_array u_lane_array (
+  mud_lane_array #(
+    .LANES    (LANES),
+    .PASS_BITS(PASS_BITS)
+  ) u_lane_array (
     .clk           (clk),
     .matched_filter(lane_matched_filter),
     .use_hold      (lane_use_hold),
+    .pass          (lane_pass),
     .channel_row   (channel_row),
     .inverse_row   (inverse_row),
     .samples       (samples),

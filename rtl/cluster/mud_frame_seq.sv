@@ -1,6 +1,9 @@
 // Frame sequencer
 
-module mud_frame_seq (
+module mud_frame_seq #(
+  parameter int LANES = 16,
+  parameter int PASS_BITS = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -41,6 +44,7 @@ module mud_frame_seq (
   output logic [5:0]  operand_raddr,
   output logic        dual_re,
   output logic [5:0]  dual_raddr,
+  output logic [PASS_BITS-1:0] lane_pass,
   output logic        lane_matched_filter,
   output logic        lane_use_hold,
   output logic        sample_release,
@@ -62,11 +66,16 @@ module mud_frame_seq (
 
   localparam int FILTER_STAGES = 10;
   localparam int SOLVE_STAGES = 8;
+  localparam int PASSES = (16 + LANES - 1) / LANES;
 
   logic [4:0]  count;
   logic        running;
   logic [4:0]  phase;
   logic        active;
+  logic        step_end;
+  logic        release_last;
+  logic        filter_last;
+  logic        solve_last;
   logic        history_valid [6];
   logic [5:0]  history_tag [6];
   logic [5:0]  history_slot [6];
@@ -97,7 +106,7 @@ module mud_frame_seq (
   logic [76:0] solve_selected;
   logic [2:0]  engine_pipe;
 
-  // Count the frame cycles
+  // Count the frame steps, each PASSES cycles long
   assign phase = frame ? 5'd0 : count;
   assign active = frame || running;
 
@@ -106,12 +115,48 @@ module mud_frame_seq (
       count <= '0;
       running <= 1'b0;
     end else if (frame) begin
-      count <= 5'd1;
+      count <= {4'd0, step_end};
       running <= 1'b1;
-    end else if (running) begin
+    end else if (running && step_end) begin
       count <= count + 5'd1;
       running <= count != 5'd19;
     end
+  end
+
+  // Count the passes of each step and carry them with the lane control
+  if (PASSES > 1) begin : g_passes
+    logic [PASS_BITS-1:0] pass;
+    logic [PASS_BITS-1:0] pass_now;
+    logic [PASS_BITS-1:0] pass_pipe [FILTER_STAGES];
+
+    assign pass_now = frame ? '0 : pass;
+    assign step_end = pass_now == PASS_BITS'(PASSES - 1);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pass <= '0;
+      end else if (active) begin
+        pass <= step_end ? '0 : pass_now + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pass_pipe[0] <= pass_now;
+      for (int j = 1; j < FILTER_STAGES; j++) begin
+        pass_pipe[j] <= pass_pipe[j-1];
+      end
+    end
+
+    assign lane_pass = pass_pipe[2];
+    assign release_last = pass_pipe[2] == PASS_BITS'(PASSES - 1);
+    assign filter_last = pass_pipe[FILTER_STAGES-1] == PASS_BITS'(PASSES - 1);
+    assign solve_last = pass_pipe[SOLVE_STAGES-1] == PASS_BITS'(PASSES - 1);
+  end else begin : g_single_pass
+    assign step_end = 1'b1;
+    assign lane_pass = '0;
+    assign release_last = 1'b1;
+    assign filter_last = 1'b1;
+    assign solve_last = 1'b1;
   end
 
   // Shift the issue history once a frame
@@ -139,12 +184,12 @@ module mud_frame_seq (
     end
   end
 
-  // Read one channel row a cycle for the matched filter in cycles 0 to 7
+  // Read one channel row a cycle for the matched filter in steps 0 to 7
   assign filter_now = active && (phase < 5'd8) && (frame ? issue : history_valid[0]);
   assign filter_now_tag = frame ? issue_tag : history_tag[0];
   assign filter_now_slot = frame ? issue_slot : history_slot[0];
 
-  // Read one inverse row a cycle for solves 1, 2 and 3 in cycles 8 to 19
+  // Read one inverse row a cycle for solves 1, 2 and 3 in steps 8 to 19
   assign solve_now_number = 2'(phase[4:2] - 3'd1);
 
   always_comb begin
@@ -243,8 +288,8 @@ module mud_frame_seq (
     operand_raddr <= solve_entry_tag;
   end
 
-  // Read the slot parameters of the matched filter in cycle 1 and of the three
-  // solves in cycles 5 to 7, else those of the queue head
+  // Read the slot parameters of the matched filter in step 1 and of the three
+  // solves in steps 5 to 7, else those of the queue head
   assign param_for_filter = active && (phase == 5'd1);
   assign param_for_solve = active && (phase >= 5'd5) && (phase < 5'd8);
   assign param_solve_number = 2'(phase - 5'd4);
@@ -338,7 +383,7 @@ module mud_frame_seq (
       for (int j = 1; j < SOLVE_STAGES; j++) begin
         solve_pipe_valid[j] <= solve_pipe_valid[j-1];
       end
-      dual_re <= solve_pipe_valid[SOLVE_STAGES-1] && (solve_pipe_number[SOLVE_STAGES-1] != 2'd1)
+      dual_re <= solve_pipe_valid[SOLVE_STAGES-1] && solve_last && (solve_pipe_number[SOLVE_STAGES-1] != 2'd1)
                && (solve_pipe_pair[SOLVE_STAGES-1] == 2'd0);
     end
   end
@@ -358,14 +403,14 @@ module mud_frame_seq (
   // Select the operands in the lanes
   assign lane_matched_filter = filter_pipe_valid[2];
   assign lane_use_hold = solve_pipe_number[2] == 2'd1;
-  assign sample_release = filter_pipe_valid[2] && (filter_pipe_layer[2] == 3'd7);
+  assign sample_release = filter_pipe_valid[2] && (filter_pipe_layer[2] == 3'd7) && release_last;
 
-  // Hand the tokens to the vector unit
-  assign filter_valid = filter_pipe_valid[FILTER_STAGES-1];
+  // Hand the tokens of the last pass to the vector unit
+  assign filter_valid = filter_pipe_valid[FILTER_STAGES-1] && filter_last;
   assign filter_layer = filter_pipe_layer[FILTER_STAGES-1];
   assign filter_tag = filter_pipe_tag[FILTER_STAGES-1];
 
-  assign solve_valid = solve_pipe_valid[SOLVE_STAGES-1];
+  assign solve_valid = solve_pipe_valid[SOLVE_STAGES-1] && solve_last;
   assign solve_number = solve_pipe_number[SOLVE_STAGES-1];
   assign solve_pair = solve_pipe_pair[SOLVE_STAGES-1];
   assign solve_tag = solve_pipe_tag[SOLVE_STAGES-1];
