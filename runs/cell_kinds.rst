@@ -106,7 +106,7 @@ own cells less the synthesized cells that are gone:
 Setup repair is the bulk at both levels. In the cluster its rebuilt cones (30,725 ``remap`` cells and
 8,377 ``rebuffer`` cells) take the place of 20,974 synthesized cells and are smaller, so the count grows
 by 18,129 while the area grows by 1,742 um2 (3,884 um2 of its own less 2,142 um2 of synthesized
-cells). The clock-tree stage does most of it: its setup pass starts at -24.6 ps and ends at +10.6 ps,
+cells). The clock-tree stage does most of it: its setup pass starts at -24.6 ps and ends at +11.7 ps,
 and the log reports::
 
    [INFO RSZ-9903] Rebuilt 24661 cones of logic; ...
@@ -129,6 +129,12 @@ its margin (5, 5 and 3 ps). The cluster's log lines are:
                     0 |  ... |   2.222 |      0.000 | u_vector_unit.g_dual_collect\[1\].stored\[5\]$_DFF_P_/SI
    5_route  [INFO RSZ-0032] Inserted 2571 hold buffers.
    5_1_eco  [INFO RSZ-0032] Inserted 445 hold buffers.
+
+The first pass costs setup, because the buffers push other cells aside:
+
+.. code-block:: text
+
+   [WARNING RSZ-9492] Making room for hold cells moved others: the worst setup slack went from 11.741 to -6.657.
 
 The second pass after global routing starts with no endpoint under zero (+2.2 ps in the cluster,
 +0.011 ps at the top) and still adds 2,571 buffers in the cluster and 1,527 at the top, only to lift
