@@ -12,6 +12,14 @@ RHO_MARGIN = 16
 FILTER_SHIFT_MIN = -1
 FILTER_SHIFT_MAX = 31
 
+ROW_POSITIONS = 16
+FRAME_STEPS = 20
+LANES_PLANNED = 16
+LANES_MIN = 8
+LANES_MAX = 18
+SLOT_VECTORS = 27216
+SLOT_GOAL_CYCLES = 700000
+
 
 # Scalar helpers
 
@@ -56,6 +64,41 @@ def conj(a):
 def signed_field(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+# Lane schedule
+
+def passes(lanes):
+    """Passes that the lanes take over one row of 16 coefficients"""
+    if not LANES_MIN <= lanes <= LANES_MAX:
+        raise ValueError("lanes must lie in %d to %d, not %d" % (LANES_MIN, LANES_MAX, lanes))
+    return -(-ROW_POSITIONS // lanes)
+
+
+def frame_cycles(lanes):
+    """Cycles of one frame, and so of one subcarrier at full rate"""
+    return FRAME_STEPS * passes(lanes)
+
+
+def slot_cycles(lanes, overhead):
+    """Cycles of a full slot at the given overhead"""
+    return overhead + SLOT_VECTORS * frame_cycles(lanes)
+
+
+def pass_positions(lanes):
+    """Row positions of each pass; lane j takes position pass * lanes + j"""
+    return [[p * lanes + j for j in range(lanes) if p * lanes + j < ROW_POSITIONS] for p in range(passes(lanes))]
+
+
+def lane_sum(products, lanes, first=0):
+    """Sum of the products at row positions first to first + len - 1, pass by pass as the lanes add them"""
+    re = 0
+    im = 0
+    for positions in pass_positions(lanes):
+        taken = [products[k - first] for k in positions if first <= k < first + len(products)]
+        re += sum(product[0] for product in taken)
+        im += sum(product[1] for product in taken)
+    return re, im
 
 
 # Channel storage
@@ -225,15 +268,10 @@ def filter_shift(matrix, shifts, rho_mant, rho_exp):
     return min(FILTER_SHIFT_MAX, max(channel, penalty))
 
 
-def matched_filter(rows, y, shift):
+def matched_filter(rows, y, shift, lanes=LANES_PLANNED):
     m = []
     for u in range(8):
-        re = 0
-        im = 0
-        for a in range(16):
-            product = cmul(conj(rows[u][a]), y[a])
-            re += product[0]
-            im += product[1]
+        re, im = lane_sum([cmul(conj(rows[u][a]), y[a]) for a in range(16)], lanes)
         m.append((saturate(round_away(re, shift), 12), saturate(round_away(im, shift), 12)))
     return m
 
@@ -247,15 +285,11 @@ def make_q(m, z, lam, shifts, rho_mant, rho_exp, shift):
     return q
 
 
-def local_solve(B, E, shifts, q, shift):
+def local_solve(B, E, shifts, q, shift, lanes=LANES_PLANNED):
     x = []
     for u in range(8):
-        re = 0
-        im = 0
-        for v in range(8):
-            product = cmul(B[u][v], q[v])
-            re += product[0]
-            im += product[1]
+        # An inverse row holds rows 2r and 2r + 1 of B, at positions 0 to 7 and 8 to 15.
+        re, im = lane_sum([cmul(B[u][v], q[v]) for v in range(8)], lanes, first=8 * (u % 2))
         amount = shifts[u] + E - 16 - shift
         x.append((saturate(round_away(re, amount), 12), saturate(round_away(im, amount), 12)))
     return x

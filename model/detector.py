@@ -95,13 +95,13 @@ class Bundle:
         self.dia = dias
         self.s_b, self.gains = top.bundle_values(top.sum_diagonals(dias), noise_var, rho_mant, rho_exp)
 
-    def detect(self, samples, trace=None):
+    def detect(self, samples, trace=None, lanes=cluster.LANES_PLANNED):
         """Three ADMM solves for one subcarrier of 64 samples; returns z"""
         matched = []
         lam = []
         for c in range(top.CLUSTERS):
             y = samples[16 * c:16 * c + 16]
-            matched.append(cluster.matched_filter(self.rows[c], y, self.filter_shift[c]))
+            matched.append(cluster.matched_filter(self.rows[c], y, self.filter_shift[c], lanes))
             lam.append([(0, 0)] * top.LAYERS)
 
         z = [(0, 0)] * top.LAYERS
@@ -114,7 +114,8 @@ class Bundle:
                 else:
                     q = cluster.make_q(matched[c], z, lam[c], self.shifts[c], self.rho_mant, self.rho_exp,
                                        self.filter_shift[c])
-                x_c = cluster.local_solve(self.inverse[c], self.exponent[c], self.shifts[c], q, self.filter_shift[c])
+                x_c = cluster.local_solve(self.inverse[c], self.exponent[c], self.shifts[c], q, self.filter_shift[c],
+                                          lanes)
                 x.append(x_c)
                 w.append([(a[0] + b[0], a[1] + b[1]) for a, b in zip(x_c, lam[c])])
             z = top.fuse(w, self.s_b)
@@ -195,7 +196,7 @@ def load_channel(regs, channel_beats, status):
     return slots
 
 
-def run_case(regs, channel_beats, sample_beats, progress=None):
+def run_case(regs, channel_beats, sample_beats, progress=None, lanes=cluster.LANES_PLANNED):
     """Expected output beats (tlast, word) of a case, and the status flags"""
     status = Status()
     slots = load_channel(regs, channel_beats, status)
@@ -221,7 +222,7 @@ def run_case(regs, channel_beats, sample_beats, progress=None):
                             status.raise_flag("smp_last_err", "smp", beat_index)
                         samples.extend(top.unpack_samples(word))
                         beat_index += 1
-                    detected.append(bundle.detect(samples))
+                    detected.append(bundle.detect(samples, lanes=lanes))
                 symbol_words.extend(top.bundle_output(detected, bundle.gains, b, symbol))
 
             outputs.extend((int(i == len(symbol_words) - 1), word) for i, word in enumerate(symbol_words))
@@ -267,13 +268,24 @@ def describe_beat(word):
 def main():
     parser = argparse.ArgumentParser(description="Run a test case through the detector model")
     parser.add_argument("cases", nargs="+", help="case folders, such as tests/cases/basic")
+    parser.add_argument("--lanes", type=int, default=cluster.LANES_PLANNED,
+                        help="complex MAC lanes per cluster, %d to %d" % (cluster.LANES_MIN, cluster.LANES_MAX))
     arguments = parser.parse_args()
+
+    # The lane count changes only the timing, so the figures must match the cases at every count.
+    lanes = arguments.lanes
+    if not cluster.LANES_MIN <= lanes <= cluster.LANES_MAX:
+        parser.error("--lanes must lie in %d to %d" % (cluster.LANES_MIN, cluster.LANES_MAX))
+    frame = cluster.frame_cycles(lanes)
+    print("lanes %d: rows in %d pass%s, frame %d cycles, full slot %d cycles plus overhead (goal %d)"
+          % (lanes, cluster.passes(lanes), "es" * (cluster.passes(lanes) > 1), frame, cluster.slot_cycles(lanes, 0),
+             cluster.SLOT_GOAL_CYCLES))
 
     failures = 0
     for directory in arguments.cases:
         print("case %s: reading" % directory, flush=True)
         regs, chn, smp, sym = read_case(directory)
-        outputs, status = run_case(regs, chn, smp, progress=lambda text: print("  " + text, flush=True))
+        outputs, status = run_case(regs, chn, smp, progress=lambda text: print("  " + text, flush=True), lanes=lanes)
         mismatches = [i for i, (a, b) in enumerate(zip(outputs, sym)) if a != b]
         if len(outputs) != len(sym):
             mismatches.append(min(len(outputs), len(sym)))
