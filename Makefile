@@ -10,6 +10,8 @@ THREADS      ?= 8
 VIEW_STAGE   ?= 6_final
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk)) $(wildcard mk/*.mk)
 
@@ -69,9 +71,9 @@ $(BUILD)/%/stamps/synth: FORCE
 
 .SECONDEXPANSION:
 define stage_stamp
-$(BUILD)/%/stamps/$(1): $(BUILD)/%/$(2) $$$$(BLOCK_LEFS_$$$$*) $$$$(BLOCK_LIBS_$$$$*) FORCE
+$(BUILD)/%/stamps/$(1): $(BUILD)/%/$(2) $$$$(BLOCK_LEFS_$$$$*) $$$$(BLOCK_LIBS_$$$$*) $(MACRO_LIBS) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $$< $(subst %,$$*,$(SCRIPTS_$(1))) $(wildcard $(PNR_HOOKS)/*.tcl) constraints/$$*.func.sdc $$(BLOCK_LEFS_$$*) $$(BLOCK_LIBS_$$*) > $$@.new
+	@sha256sum $$< $(subst %,$$*,$(SCRIPTS_$(1))) $(wildcard $(PNR_HOOKS)/*.tcl) constraints/$$*.func.sdc $$(BLOCK_LEFS_$$*) $$(BLOCK_LIBS_$$*) $(MACRO_LIBS) > $$@.new
 	@cmp -s $$@.new $$@ || mv $$@.new $$@; rm -f $$@.new
 endef
 $(eval $(call stage_stamp,2_floorplan,1_synth.v))
@@ -98,7 +100,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth | $(MACRO_LIBS)
 
 # layout stages
 define layout_stage
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2) $(MACRO_LIBS) $(BLOCK_LIBS_$(1))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2) | $(MACRO_LIBS) $(BLOCK_LIBS_$(1))
 	@mkdir -p $(BUILD)/$(1)/logs
 	$(call layout_env,$(1)) $(PNR) flow/$(1)/$(lastword $(subst _, ,$(2))).tcl \
 		2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
@@ -107,10 +109,13 @@ $(foreach l,mud_cluster mud_top,$(foreach s,$(STAGES),$(eval $(call layout_stage
 
 # final stage: database, netlist and GDS
 define final_stage
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/6_final $(MACRO_LIBS) $(BLOCK_LIBS_$(1))
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/6_final | $(MACRO_LIBS) $(BLOCK_LIBS_$(1))
 	@mkdir -p $(BUILD)/$(1)/logs
 	$(call layout_env,$(1)) FLOW_FINAL_FROM=5_1_eco $(PNR) flow/common/final.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_final.log
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb scripts/stream_gds.py $(filter $(BUILD)/%,$(GDS_$(1)))
+$(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/6_final.odb $(filter $(BUILD)/%,$(GDS_$(1))) FORCE
+	@sha256sum $(BUILD)/$(1)/6_final.def scripts/stream_gds.py $(filter $(BUILD)/%,$(GDS_$(1))) > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@; rm -f $$@.new
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/stamps/gds
 	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(BUILD)/$(1)/6_final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(foreach f,$(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach v,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(v)_1x_220121a.lef) \
 		$(foreach m,$(MACROS_$(1)),$(KIT_LEF)/$(m).lef) $(BLOCK_LEFS_$(1)),--lef $(f)) \
@@ -122,7 +127,10 @@ $(foreach l,mud_cluster mud_top,$(eval $(call final_stage,$(l))))
 
 # hand-off views of each level, one session a corner
 define level_views
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/common/views.tcl constraints/$(1).func.sdc
+$(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/$(VIEW_STAGE).odb FORCE
+	@sha256sum $(BUILD)/$(1)/$(VIEW_STAGE).def flow/common/views.tcl constraints/$(1).func.sdc > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@; rm -f $$@.new
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
 	for corner in slow fast typical; do \
 		$(call layout_env,$(1)) FLOW_CORNERS=$$$$corner FLOW_VIEW_STAGE=$(VIEW_STAGE) SDC_NO_DRIVERS=1 \
