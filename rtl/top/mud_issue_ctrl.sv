@@ -35,7 +35,13 @@ module mud_issue_ctrl #(
   output logic            idle
 );
 
+  // A cluster of fewer than 16 lanes takes every frame step in two passes.
+`ifdef MUD_LANES
+  localparam int FRAME_CYCLES = 20 * ((16 + `MUD_LANES - 1) / `MUD_LANES);
+`else
   localparam int FRAME_CYCLES = 20;
+`endif
+  localparam int FRAME_BITS = $clog2(FRAME_CYCLES);
   localparam int LOOKUP_CYCLES = 3;
 
   // Bundle to slot mapping
@@ -135,7 +141,7 @@ module mud_issue_ctrl #(
   // Frames
 
   logic       running;
-  logic [4:0] frame_cycle;
+  logic [FRAME_BITS-1:0] frame_cycle;
   logic       frame_end;
   logic       decide;
   logic       can_issue;
@@ -146,7 +152,7 @@ module mud_issue_ctrl #(
   logic [6:0] in_flight_after;
   logic [5:0] tag;
 
-  assign frame_end = running && (frame_cycle == 5'(FRAME_CYCLES - 1));
+  assign frame_end = running && (frame_cycle == FRAME_BITS'(FRAME_CYCLES - 1));
   assign decide = frame_end || !running;
   assign in_flight_after = in_flight - {6'd0, vector_done};
 
@@ -159,7 +165,7 @@ module mud_issue_ctrl #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
-      frame_cycle <= 5'd0;
+      frame_cycle <= '0;
       seq_frame <= 1'b0;
       seq_issue <= 1'b0;
       seq_tag <= 6'd0;
@@ -170,10 +176,10 @@ module mud_issue_ctrl #(
       seq_issue <= start_issue;
       if (start_issue || start_empty) begin
         running <= 1'b1;
-        frame_cycle <= 5'd0;
+        frame_cycle <= '0;
       end else if (frame_end) begin
         running <= 1'b0;
-        frame_cycle <= 5'd0;
+        frame_cycle <= '0;
       end else if (running) begin
         frame_cycle <= frame_cycle + 1'b1;
       end
