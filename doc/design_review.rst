@@ -9,12 +9,15 @@ where a fix is given. S1 to S5 are later cases on mode changes, resets and
 number ranges, settled in the specification in the same way. C1 to C6 come
 from a review of the changes that the first layouts brought (number formats,
 size and outline, per-slot storage, consensus loop), made in the same way
-with only the requirements and the specification at hand.
+with only the requirements and the specification at hand. F1 to F6 come
+from a review of the first full pass (layouts, run records, constraints,
+floorplans and sign-off configurations read, not run).
 
 A covering test named as a bench run is a run of the top-level testbench,
 given by its ``+test`` and ``+case`` arguments as *Verification* lists them. A
-test or run marked planned has not been made yet. No sign-off run has been
-made yet either, so the sign-off checks named below are still to run.
+test or run marked planned has not been made yet. Sign-off checks named below
+ran in the whole sign-off runs that *Runs* records (sections *Last whole runs*
+and *Closure*).
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +75,10 @@ made yet either, so the sign-off checks named below are still to run.
        Test-Logic-Reset. The start condition is made exact by S1.
      - Bench run ``mbist`` on ``slots`` (an APB request during detection, and
        a run started from the TAP and cut by ``trst_n`` while busy). On the
-       final netlist, ``make netlist-tap`` aborts a TAP-started run by five
-       TMS ones and by ``trst_n``.
+       final netlists, ``make netlist-tap`` aborts a TAP-started run by five
+       TMS ones, by ``trst_n`` and by loading IDCODE, and drops a pending
+       request in the same three ways, and ``make netlist-mbist`` checks that
+       both stream readies stay low while MBIST is busy.
    * - R5
      - TDO launched on the falling edge of ``tck`` cannot meet a 10 ns output
        budget at 50 MHz against the next rising edge. Timing it against the
@@ -140,8 +145,8 @@ made yet either, so the sign-off checks named below are still to run.
      - Not changed in the limits, because synthesis settings alone move the
        count by half. The specification states the capacity bound and the
        requirements' remedy, a lane count below the range.
-     - Cell count of the first synthesis of each level, recorded in
-       ``runs/`` (planned). Sign-off ``size`` check.
+     - Cell count of the first synthesis of each level (*Runs*, section
+       *First synthesis at full size*), and the sign-off ``size`` check of each level.
    * - R11
      - The outline assumed 0.10 um2 a cell. With a sixth of the cells being
        scan flip-flops of 0.36 um2, the rest would have to be smaller than a
@@ -150,8 +155,8 @@ made yet either, so the sign-off checks named below are still to run.
      - The outline is derived at 0.14 um2 a cell, about 235 x 168 um a
        cluster and a die of about 562 x 356 um, and recomputed from the first
        synthesis.
-     - Utilization measured by the project's floorplan check at the first
-       placement (the check exists, the run is planned).
+     - Utilization measured by the project's floorplan check (``make check``)
+       at every placement since the first layout.
    * - S1
      - An MBIST run started between slots, as soon as issue is idle,
        overwrites the next slot's channels, inverses and gains that were
@@ -276,3 +281,65 @@ made yet either, so the sign-off checks named below are still to run.
      - Fixed. ``s_b`` is formed when the slot's header is accepted and kept
        in the gain memory, as the specification now states.
      - Bench run ``normal`` on ``rho_change``.
+   * - F1
+     - The channel writer's three-entry queue was read with a two-bit head
+       pointer. Code 3 read past the end of the array, simulation gave X
+       there, and equivalence took the reference's X as don't care, so the
+       proof said nothing about those reads.
+     - minor
+     - Fixed in the RTL: the head select reads entry 0 for code 3, which scan
+       can shift in but reset never reaches. An assertion shows that neither
+       pointer reaches code 3 in operation. The fix removed 606 synthesized
+       cells.
+     - The assertion in every bench run, and ``make equiv`` on the new
+       synthesized and final netlists of both levels.
+   * - F2
+     - A cluster grew from 99,759 synthesized to 126,243 placed cells, and a
+       quarter of the placed cells had no recorded cause, which could hide a
+       repair that fights the constraints.
+     - minor
+     - Counted by kind at both levels. Setup repair, not hold repair, is the
+       bulk (68% of the cluster's growth, 48% at the top). Hold repair is
+       23% and 34%, most of it on scan-chain hops between flops whose clocks
+       part high in the tree, so no hold constraint is weakened. Restitching
+       the chains by clock leaf after the tree is the next step and is not
+       made yet.
+     - ``make cell-kinds`` (*Runs*, section *Placed cells by kind*).
+   * - F3
+     - The 19.44 um mid-height channels exceed the 12 um bound on plain
+       channels unless they hold cells. A floorplan that kept their rows but
+       placed nothing there would have passed unnoticed.
+     - minor
+     - The floorplan check finds every channel between macros, blocks and
+       the core edge at both levels and fails a channel over 12 um that holds
+       no placed cell, and any channel without rows over 12 um.
+     - ``make check``, seen to fail on a copy of the top with its
+       mid-height channels emptied (*Verification*, section on the
+       project's own checks).
+   * - F4
+     - The fresh-clone rehearsal of the test command dated from before the
+       last grid and test changes.
+     - minor
+     - Rerun at the closure commit with an empty HOME.
+     - Fresh-clone run of ``make test`` (README, section Building and
+       testing).
+   * - F5
+     - The requirements' size parameter (lanes, 8 to 18) was missing from the
+       RTL.
+     - serious
+     - ``LANES`` on ``mud_cluster``, checked at elaboration, sets the lane
+       array, the frame sequencer and the vector unit. Below 16 lanes each row
+       is taken in two passes and a frame takes 40 cycles. At 16 lanes the
+       synthesized netlist equals the frozen one byte for byte.
+     - Equivalence of the 16-lane netlist with the frozen RTL, and bench runs
+       at 8, 12, 16 and 18 lanes (*Runs*, section *Lane counts*;
+       ``make lanes-bench``).
+   * - F6
+     - The top's levels check did not accept the cluster's run, so the top's
+       sign-off drop left out the clusters' power.
+     - serious
+     - The two runs had started together. A run empties its folder first, so
+       the top found no cluster report. ``make signoff`` now runs the top
+       only after the cluster.
+     - The top's sign-off ``levels``, ``power`` and ``ir`` checks in the
+       closure run (*Runs*, section *Closure*).
