@@ -62,6 +62,48 @@ are the kit's ``fakeram`` abstracts, whose Liberty is typical-only, so timing
 and power that rest on them are estimates.
 
 
+Outline, pins and layers
+------------------------
+
+The block is a rectangle of 636.3 x 401.8 um. Its LEF gives every signal pin
+on M4 (north and south edges) or M5 (east and west edges), and the VDD and VSS
+pins on M8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - north
+     - ``clk_core``, ``rst_core_n``, beside the PLL keep-out
+   * - south
+     - antenna samples (``s_axis_smp_*``), channel estimates (``s_axis_chn_*``)
+   * - east
+     - detected symbols (``m_axis_sym_*``)
+   * - west
+     - APB, ``irq``, TAP, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use
+   * - M1 to M6
+     - the clusters' logic, wires and grid, and the top's logic between them
+   * - M7
+     - the top's signals over the clusters, north-south, and its grid
+   * - M8, M9
+     - power only, the top's mesh and the bump landing
+
+Nothing of the chip may be routed over the block, because M8 and M9 carry the
+block's mesh up to the bumps.
+
+The PLL keep-out is 80 x 60 um, centred on the north edge (x = 278.1 to
+358.1 um, y = 341.8 to 401.8 um). It holds no cells, straps or bumps of the
+block, and you place the chip's clock PLL there. It removes one bump site, the
+middle one of the north row, which would have been VSS.
+
+
 Clocks
 ------
 
@@ -144,6 +186,50 @@ write ``SLOT_CFG``, ``RHO``, ``GAMMA`` and ``IRQ_EN`` again and then set
 ``CTRL.DET_EN``. The streams stay held off until it does.
 
 
+Port budgets
+------------
+
+The block's timing assumes the following delays outside each port, in func
+mode at SS. Your side of each port must stay within them. The table of
+*Margarite-MUD specification*, section Timing budgets, also gives what is
+left inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+   * - ``s_axis_smp_*`` in (the FFT abuts)
+     - ``clk_core``
+     - 285 ps
+   * - ``s_axis_chn_*`` in (the estimator is across the die)
+     - ``clk_core``
+     - 355 ps
+   * - ``m_axis_sym_*`` out, every stream ready out, ``m_axis_sym_tready`` in
+     - ``clk_core``
+     - 320 ps
+   * - APB
+     - ``pclk``
+     - 5 ns
+   * - ``irq``
+     - ``pclk``
+     - 320 ps
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``, rising edge
+     - 10 ns
+   * - ``rst_core_n``, ``presetn``, ``trst_n`` (recovery and removal)
+     - their own
+     - 355 ps
+   * - every port in shift mode
+     - every clock at 200 MHz
+     - 1 ns
+
+The hold budget is zero outside every port. ``clk_core`` enters on the north
+edge and the block balances its tree to its own port registers, so you
+balance the chip's ``clk_core`` to the block's clock pin.
+
+
 APB
 ---
 
@@ -154,6 +240,42 @@ taken it, or waits with ``pready`` low until the core leaves reset. A write
 that completes this way is undone by the reset, so software writes the
 configuration after every ``rst_core_n``. ``irq`` is a level, registered on
 ``pclk``, and it follows ``STATUS`` and ``IRQ_EN`` a few ``pclk`` cycles late.
+
+.. list-table:: Registers (all 32 bits; *Margarite-MUD interface*, section Registers)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Use
+   * - ``0x000``
+     - ``ID``
+     - block identifier, ``0x4D554401``
+   * - ``0x004``
+     - ``CTRL``
+     - ``DET_EN``; both input streams are held off while it is zero
+   * - ``0x008``
+     - ``SLOT_CFG``
+     - subcarriers per symbol and symbols per slot, written only while
+       ``DET_EN`` is zero and every bundle slot is free
+   * - ``0x00C``, ``0x010``
+     - ``RHO``, ``GAMMA``
+     - ADMM penalty and step, taken at each accepted channel header
+   * - ``0x014``
+     - ``STATUS``
+     - sticky error and MBIST bits, write one to clear
+   * - ``0x018``
+     - ``IRQ_EN``
+     - one enable per ``STATUS`` bit
+   * - ``0x01C``, ``0x020``
+     - ``MBIST_CTRL``, ``MBIST_STATUS``
+     - MBIST request and result
+   * - ``0x024``, ``0x028``
+     - ``SLOT_COUNT``, ``FREE_SLOTS``
+     - slots sent, free bundle slots
+
+``irq`` is high while any ``STATUS`` bit whose ``IRQ_EN`` bit is set is one,
+and falls a few ``pclk`` cycles after software clears the bit. An access to an
+unlisted address, or a write to a read-only register, ends with ``pslverr``.
 
 
 Streams
@@ -223,6 +345,24 @@ may carry the same value, because a chain tells its devices apart by
 position.
 
 
+MBIST
+-----
+
+March C- runs on all 79 SRAMs at once (18 in each cluster, 7 at the top), in
+about 5,150 ``clk_core`` cycles (3.7 us). You request it by writing one to
+``MBIST_CTRL`` over APB or through the TAP's ``MBIST_CTRL`` instruction, and
+read the result in ``MBIST_STATUS`` or through the TAP's ``MBIST_STATUS``
+instruction. The request waits until detection is idle (every bundle slot
+free and the output buffer empty), and the run then holds both input streams
+off and overwrites every memory. Stop the carrier first. ``MBIST_STATUS`` gives
+``DONE``, ``FAIL`` and the first failing memory (0 to 78: ``18c`` to ``18c+17``
+for cluster ``c``, 72 to 78 at the top), and ``STATUS.MBIST_DONE`` and
+``STATUS.MBIST_FAIL`` can raise ``irq``. A run started from the TAP is aborted
+when the TAP leaves the MBIST instructions or enters Test-Logic-Reset, which
+``trst_n`` forces. *Margarite-MUD test access* gives the algorithm, the
+numbering and the abort.
+
+
 Power
 -----
 
@@ -255,8 +395,62 @@ shift mode.
 
 The reset that the logic sees comes from two scan flip-flops after each reset
 synchronizer, so the tester controls it through the chains. Hold all three
-reset ports high in shift and capture. The flip-flops of the reset
-synchronizers and the TAP controller's state have asynchronous resets and are
-not on any chain. The planned cluster has about 12,000 flip-flops, about 1,500
-a chain, which is 7.5 us for one load at 200 MHz. These counts are estimates
-until the first synthesis.
+reset ports high in shift and capture. ``test_mode`` holds every clock gate
+open and must stay high through shift and capture.
+
+.. list-table:: Chains of the final netlists
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops each
+   * - 0 to 31, the clusters'
+     - 3,116 or 3,117
+   * - 32 to 35, the top's ``clk_core`` logic
+     - 2,178 or 2,179
+   * - 36, ``pclk``
+     - 71
+   * - 37, ``tck``
+     - 48
+
+The lengths come from ``make netlist-scan`` on the final netlists. One load
+of the longest chain takes 3,117 shift cycles, 15.6 us at 200 MHz.
+Of the 108,566 flip-flops, 108,556 are on a chain (99.99%). The ten that are
+not are at the top: the first two stages of the two reset synchronizers and
+the TAP controller's four state flip-flops and its MBIST request and
+instruction select, because each takes an asynchronous reset and no ASAP7
+scan flip-flop has one (``make scan-share``).
+
+
+Known misses and weaknesses
+---------------------------
+
+These are known and stay open. Each is stated where the project documents it.
+
+* The SRAM macros are the kit's ``fakeram`` abstracts with a typical-only
+  Liberty view. Paths into and out of them carry a 10% derate at every corner,
+  and their power is the requirements' full-access estimate, so every timing,
+  power and drop figure that rests on them is an estimate.
+* The setup margin is thin. Both levels close with non-negative slack in both
+  modes at every corner, but the worst cluster paths, the input ports to their
+  port registers, end within a few ps of zero (*Runs*, section *Closure*).
+* ``tdo`` is launched on the rising edge of ``tck`` (see TDO timing). The
+  netlist simulations run without delays, so they show the edge but not the
+  time, which rests on sign-off timing.
+* The top level has no clock gates, and its 8,842 flip-flops are clocked
+  directly. Clock gates are in the clusters only.
+* The ten flip-flops listed under Scan are off the chains.
+* Two channels of 10.5 um between the output buffer and the east clusters hold
+  rows with cells but no tap cells, while the specification asks 14 um for a
+  channel with rows.
+* The mutants that survive the runs at each level are listed with the reason
+  why no port can show them (*Margarite-MUD verification*, section
+  Mutants that no run can catch).
+* The equivalence proof leaves out the top's scan outputs and does not prove
+  shift mode. The scan flush on the final netlists covers the chains.
+* Memory faults exist only in the testbench's SRAM models.
+* Dynamic drop, electromigration and the power of shift mode are not
+  analysed (*Margarite-MUD power and IR drop*, section Not analysed).
+* The lane count is 16. Fewer lanes take every row in two passes, which
+  makes a frame 40 cycles long and misses the carrier. More than 16 lanes add
+  nothing, because a row holds 16 coefficients (*Margarite-MUD specification*,
+  section Lane count).
