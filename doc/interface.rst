@@ -425,6 +425,11 @@ TAP
      - out
      - Launched on the rising edge of ``tck`` (see the integration notes).
 
+The instruction register is 4 bits long and captures ``0101``. The
+instructions (``IDCODE`` after reset, ``MBIST_CTRL``, ``MBIST_STATUS`` and
+``BYPASS`` for every other code) and their data registers are given in
+*Margarite-MUD test access*, section TAP, which is part of this interface.
+
 Scan
 ----
 
