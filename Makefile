@@ -225,5 +225,25 @@ ci: final equiv check early
 test:
 	scripts/run_tests.sh
 
+# top bench at other lane counts
+# The bench cannot set a parameter, so each count runs a copy of design.json that defines MUD_LANES, the
+# default of the cluster's LANES. LANES_RUNS keeps one test a count; give LANES_RUNS= for the whole bench.
+LANES_COUNTS ?= 8 12 16 18
+LANES_RUNS   ?= +test=workload +case=full41 +verilator+quiet
+lanes-bench:
+	@mkdir -p $(BUILD)/lanes
+	status=0; \
+	for lanes in $(LANES_COUNTS); do \
+		echo "lanes-bench: $$lanes lanes"; \
+		$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+			design["defines"] = {"MUD_LANES": int(sys.argv[1])}; \
+			design["bench"]["plusargs"] = [sys.argv[2]] if sys.argv[2] else design["bench"]["plusargs"]; \
+			print(json.dumps(design, indent=2))' $$lanes "$(LANES_RUNS)" > $(BUILD)/lanes/design_$$lanes.json || exit 1; \
+		signoff run signoff/mud_lanes.toml -j 4 -D lanes=$$lanes -D design=$(BUILD)/lanes/design_$$lanes.json \
+			--only design,bench --out $(BUILD)/lanes/bench_$$lanes || status=1; \
+	done; \
+	exit $$status
+.PHONY: lanes-bench
+
 clean:
 	rm -rf $(BUILD)/mud_cluster $(BUILD)/mud_top $(BUILD)/macros

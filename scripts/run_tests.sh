@@ -24,10 +24,14 @@ step() {
 
 # Model and cases
 step model_cases python3 -m model.detector tests/cases/*
+step model_lanes python3 -m model.detector --lanes 8 tests/cases/*
 
 # Bench on the RTL, both levels
 step bench_cluster signoff run signoff/mud_cluster.toml --only lock,design,bench --out build/ci/signoff_cluster_bench
 step bench_top signoff run signoff/mud_top.toml --only lock,design,bench --out build/ci/signoff_top_bench
+
+# Bench of the top at the other lane counts, one sustained run each
+step bench_lanes make lanes-bench BUILD=build/ci LANES_COUNTS="8 12 18"
 
 # Coverage of the RTL by the bench, both levels
 step coverage_cluster signoff run signoff/mud_cluster.toml -j 4 --only coverage --out build/ci/signoff_cluster_coverage
