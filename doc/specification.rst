@@ -96,8 +96,8 @@ Units
    * - Unit
      - Function
    * - lane array
-     - 16 complex multipliers, the matched-filter adder tree and the two
-       8-input solve trees.
+     - ``LANES`` complex multipliers (16 planned), the matched-filter adder
+       tree and the two 8-input solve trees.
    * - inversion engine
      - Gram matrix (576 complex products) and the regularized 8x8 Hermitian
        inverse of one bundle, with one reciprocal unit, in at most 750 cycles.
@@ -105,7 +105,8 @@ Units
      - Forms ``m + rho (z - lambda)`` and updates ``lambda``, two complex
        values a cycle.
    * - frame sequencer
-     - Runs the 20-cycle frame and arbitrates the memory ports.
+     - Runs the frame (20 cycles at 16 lanes) and arbitrates the memory
+       ports.
    * - channel writer
      - Per-layer shift, rounding and row assembly of the channel beats.
    * - sample buffer
@@ -276,6 +277,78 @@ A subcarrier is in the clusters for six frames and in the fusion node and
 output path for a few cycles more, so about eight subcarriers are in flight.
 Their state lives in the 64-row register files, indexed by the tag (the issue
 count modulo 64), which leaves room for the spacing to grow.
+
+Lane count
+~~~~~~~~~~
+
+The number of lanes is the parameter ``LANES`` of ``mud_cluster``. It is 16
+as planned, and the requirements accept 8 to 18. Elaboration stops with an
+error for any other value. The top instantiates the cluster without an
+override, so you choose another count by defining the macro ``MUD_LANES``
+(for example ``MUD_LANES=8``), which the parameter takes as its default.
+``make lanes-bench`` runs the top-level bench at 8, 12, 16 and 18 lanes in
+this way.
+
+A memory row always holds 16 coefficients. With fewer lanes, the lane array
+takes each row in ``PASSES = ceil(16 / LANES)`` passes, one a cycle. In pass
+``k`` lane ``j`` multiplies the coefficient at row position
+``k x LANES + j``, and a lane whose position lies past 15 adds nothing. The
+products are added by row position in the same two 8-position trees as at 16
+lanes, and the trees' sums are carried over the passes of a row. Each
+matched-filter output and each solve pair therefore leaves the array once
+every ``PASSES`` cycles, with the same value bit for bit as at 16 lanes,
+because the same products are added. Every step of the frame (a cycle of the
+table above) lasts ``PASSES`` cycles, so a frame takes ``20 x PASSES``
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``PASSES``
+     - Lanes built
+     - Frame cycles
+     - Slot cycles without overhead
+   * - 8 to 15
+     - 2
+     - ``LANES``
+     - 40
+     - 1,088,640
+   * - 16
+     - 1
+     - 16
+     - 20
+     - 544,320
+   * - 17 and 18
+     - 1
+     - 16
+     - 20
+     - 544,320
+
+At 17 and 18 lanes, a lane past the sixteenth would never get a coefficient.
+Those lanes are not built, and the cluster is the 16-lane one.
+
+The matched filter and the solves read their row again in every pass of a
+step. The channel memory is then free for the channel writer and the
+inversion engine in 12 x ``PASSES`` cycles of a frame, and the inverse memory
+for the engine's writes in 8 x ``PASSES``. Only the last pass of a step hands
+its token to the vector unit, which therefore works unchanged at every lane
+count. The consensus of solve ``k`` has 88 cycles instead of 44 before solve
+``k+1`` starts. One margin shrinks with two passes. Solve 1 takes its operand
+from the held matched-filter vector ``q_hold``, which the next subcarrier's
+matched filter replaces. At one pass the lanes read it for the last time in
+frame cycle 14 and it is replaced in cycle 20. At two passes these are cycles
+26 and 28.
+
+The top must start frames at the cluster's frame length. The issue control
+takes it from the same macro, ``20 x ceil(16 / MUD_LANES)`` cycles, and 20
+cycles when the macro is not defined. The fusion node and the output buffer
+follow the valid and pair labels of the consensus and need no change at any
+lane count. The antenna distribution counts a sample-buffer entry as free 20
+cycles after its issue, while the cluster releases it 11 cycles after the
+issue at one pass and 19 at two, so that count stays behind the cluster at
+both frame lengths. *Runs*, section *Lane counts*, gives the runs at each
+count.
 
 
 Bundle slots
@@ -613,9 +686,13 @@ boundary. Both come from the testbench's ``FIGURE`` lines of those names. At
 20 cycles a subcarrier the goal leaves 700,000 - 544,320 = 155,680 cycles for
 the overhead. With no overhead it allows up to 25.7 cycles a subcarrier.
 
-At 8 lanes a frame takes 40 cycles and a slot 1,088,640 cycles, which misses
-the goal, so 16 lanes are planned. The requirements accept 8 to 18 lanes, but
-only 8 and 16 divide a 16-coefficient row.
+A full-rate subcarrier takes one frame, so a slot takes
+``slot_overhead_cycles + 27,216 x 20 x PASSES`` cycles (see `Lane count`_).
+Even with no overhead the goal needs a frame of at most 25 cycles, which only
+one pass gives, that is 16 to 18 lanes. At 8 to 15 lanes a frame takes 40
+cycles and a slot at least 1,088,640 cycles, 388,640 over the goal. Sixteen
+lanes are therefore kept as the planned value. Seventeen and eighteen give
+the same cluster, because the lanes past the sixteenth are not built.
 
 Inversion
 ~~~~~~~~~
@@ -656,11 +733,11 @@ syntheses at full size replaced those figures. In the run recorded in
 95,789 cells (24,299 registers) and the top to 33,185. The cluster's excess
 lies mostly outside the lanes: the inversion engine holds 5,923 registers and
 the slot parameters 77 bits for each of the 64 physical slots (4,928 flops).
-Eight lanes would come nearer 72,000 cells but miss the carrier's throughput,
-so the planned size is corrected to about 96,000 cells a cluster and 33,000 at
-the top, about 416,000 in all. The matched-filter shift of the review of the
-changes (C1) adds about 3,500 cells, and a cluster now synthesizes to 99,777
-cells (24,931 registers).
+Eight lanes would come nearer 72,000 cells (87,656 in *Runs*, section *Lane
+counts*) but miss the carrier's throughput, so the planned size is corrected
+to about 96,000 cells a cluster and 33,000 at the top, about 416,000 in all.
+The matched-filter shift of the review of the changes (C1) adds about 3,500
+cells, and a cluster now synthesizes to 99,777 cells (24,931 registers).
 
 The floorplan derives the outline from the netlist. It counts every flip-flop
 as the scan flip-flop that replaces it, adds the 14,747 um2 of memories, and
