@@ -9,8 +9,8 @@ ANALYSIS_QUIET  = grep -v -E '^(read |\[INFO|\[WARNING STA-11[24][02])|generated
 analysis_db = $(firstword $(wildcard $(BUILD)/$(1)/6_final.odb) $(BUILD)/$(1)/5_route.odb)
 analysis_macro_libs = $(foreach m,$(MACROS_$(1)),$(BUILD)/macros/$(m).lib)
 
-.PHONY: analysis flat-timing slvt-share clock-report consensus-latency ir-instances cell-kinds
-analysis: flat-timing slvt-share clock-report consensus-latency ir-instances cell-kinds
+.PHONY: analysis flat-timing slvt-share clock-report consensus-latency ir-instances cell-kinds worst-paths
+analysis: flat-timing slvt-share clock-report consensus-latency ir-instances cell-kinds worst-paths
 
 # netlist and parasitics of each level, redone when the database is newer
 $(ANALYSIS_FLAT)/%.spef: FORCE
@@ -51,6 +51,11 @@ cell-kinds:
 		--lef $(CELL_KINDS_LEFS) $(foreach m,$(MACROS_$(l)),$(KIT_LEF)/$(m).lef) $(BLOCK_LEFS_$(l)) \
 		| tee $(ANALYSIS)/cell_kinds_$(l).txt || failed=1;) \
 	if [ $$failed = 0 ]; then echo "cell kinds: pass"; else echo "cell kinds: FAIL"; exit 1; fi
+
+# ten worst setup endpoints of each level's whole sign-off run, by unit
+worst-paths:
+	@mkdir -p $(ANALYSIS)
+	$(PYTHON) scripts/worst_paths.py $(foreach l,$(ANALYSIS_LEVELS),$(BUILD)/signoff/$(l)) | tee $(ANALYSIS)/worst_paths.txt
 
 # utilization, insertion delay and skew of each level at each corner
 clock-report: $(ANALYSIS_NETLISTS) | $(MACRO_LIBS)
