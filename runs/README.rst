@@ -230,3 +230,13 @@ something.
      - 0
      - 26%
      - last_whole_runs.rst
+   * - mud_cluster
+     - d2a680e, 8, 12, 16 and 18 lanes, 87,656 to 99,171 cells
+     - synthesis
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - not measured
+     - lanes.rst
