@@ -36,3 +36,20 @@ equiv-top:     equiv-top-synth equiv-top-final
 equiv:         equiv-cluster equiv-top
 .PHONY: equiv equiv-cluster equiv-top equiv-cluster-synth equiv-cluster-final equiv-top-synth equiv-top-final
 .NOTPARALLEL: equiv equiv-cluster equiv-top
+
+# proof of the cluster's synthesized netlist against the RTL of the freeze
+# The frozen files are taken from git into the build folder, so a change to the RTL since then must leave
+# the netlist equal to them. It holds for the default of 16 lanes only.
+FROZEN_COMMIT  ?= 2ac76d5
+FROZEN_RTL_DIR  = $(EQUIV_DIR)/frozen_rtl
+equiv-cluster-frozen: $(EQUIV_SYNTH_mud_cluster) tools/equiv/mud_cluster.yaml tools/equiv/prove.sh scripts/equiv_netlist.py
+	rm -rf $(FROZEN_RTL_DIR)
+	for file in $(RTL_mud_cluster); do \
+		mkdir -p $(FROZEN_RTL_DIR)/$$(dirname $$file) && git show $(FROZEN_COMMIT):$$file > $(FROZEN_RTL_DIR)/$$file || exit 1; \
+	done
+	EQUIV_LEVEL=mud_cluster EQUIV_NAME=frozen EQUIV_NETLIST=$(EQUIV_SYNTH_mud_cluster) \
+	EQUIV_RUN=$(EQUIV_DIR)/mud_cluster/frozen EQUIV_STAGES=$(BUILD)/mud_cluster/stages \
+	EQUIV_JOB=tools/equiv/mud_cluster.yaml EQUIV_LIBS="$(call equiv_libs,mud_cluster)" EQUIV_BLACKBOXES="$(BLACKBOXES_mud_cluster)" \
+	EQUIV_RTL="$(addprefix $(FROZEN_RTL_DIR)/,$(RTL_mud_cluster))" EQUIV_THREADS=$(EQUIV_THREADS) SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" \
+	PYTHON="$(PYTHON)" tools/equiv/prove.sh
+.PHONY: equiv-cluster-frozen
