@@ -66,10 +66,11 @@ clusters hold a pass counter with a ten-stage pipeline in the frame sequencer an
 the lane array, 16 flip-flops that 16 lanes do not have.
 
 At 16 lanes the netlist is also, byte for byte, the one that the RTL just before the change (commit
-f8f2ed1) gives. The equivalence proof ran ``tools/equiv/prove.sh`` with a job of its own, the 16-lane
-netlist and the RTL of commit 2ac76d5 as the reference, with scan_en held at 0 and the reference's x
-as don't care, because that RTL's channel writer still read past its queue. It proved the two equal
-(exit 0, 20 s). A count outside the range stops synthesis with the RTL's own message, which was seen
+f8f2ed1) gives. The equivalence proof (``make equiv-cluster-frozen``) takes the 16-lane netlist and the
+RTL of commit 2ac76d5 from git as the reference, with scan_en held at 0 and the reference's x as don't
+care, because that RTL's channel writer still read past its queue. It proved the two equal (exit 0,
+22 s), and it fails on the 8-lane netlist as it must (not equivalent at a channel memory's address
+pin, exit 1). A count outside the range stops synthesis with the RTL's own message, which was seen
 at 7 and 19 lanes (``mud_cluster: LANES is 7, outside the range of 8 to 18``). *Log excerpts*, section
 *Lane counts*, holds the tools' lines.
 
@@ -119,7 +120,8 @@ not built, and double the slot time.
 
 The cluster's mutants, drawn again after the change at 16 lanes, stay above the bars: 28 of 30 caught
 (85% needed) and 17 of 20 in control logic (70% needed). None of the five survivors lies in the lane
-array or the frame sequencer.
+array or the frame sequencer. The bench covers 99.6% of the cluster's lines and 99.2% of its branches
+at 16 lanes, where the two-pass code is switched off and not counted.
 
 Not run: layout at any count other than 16, gate-level simulation, and coverage and mutants at other
 counts.
