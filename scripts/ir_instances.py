@@ -159,6 +159,29 @@ def top_drops(out):
     return drops
 
 
+def top_instance_drops(out, volts):
+    """Each net's drop of the top grid at each cluster instance, from the top's own sign-off run."""
+    drops = {}
+    for net in NETS:
+        path = out / "ir" / f"{net}.voltage.csv"
+        if not path.exists():
+            raise Failure(f"no {path}")
+        nominal = volts if net == "VDD" else 0.0
+        with open(path) as stream:
+            for row in csv.DictReader(stream):
+                if row.get("Instance") in INSTANCES:
+                    try:
+                        drop = abs(float(row["Voltage"]) - nominal)
+                    except (KeyError, ValueError) as error:
+                        raise Failure(f"unreadable row in {path}: {row}") from error
+                    key = (row["Instance"], net)
+                    drops[key] = max(drops.get(key, 0.0), drop)
+        missing = [instance for instance in INSTANCES if (instance, net) not in drops]
+        if missing:
+            raise Failure(f"{path} has no point of {', '.join(missing)}")
+    return drops
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=pathlib.Path, required=True, help="analysis folder")
@@ -221,6 +244,28 @@ def main():
             print(f"FAIL: top: {failure}")
             failures.append("top")
         else:
+            # each instance with the top grid's drop at its own pins, per net
+            try:
+                at_pins = top_instance_drops(args.top, volts)
+            except Failure as failure:
+                print(f"FAIL: top: {failure}")
+                failures.append("top")
+                at_pins = {}
+            if at_pins:
+                print(f"\n{'instance':<12} {'net':<4} {'top':>8} {'own':>8} {'sum':>8} {'at 1.25 x':>10} {'limit':>7}")
+            for instance, result in results.items():
+                for net in NETS:
+                    if (instance, net) not in at_pins:
+                        continue
+                    top_mv = 1e3 * at_pins[(instance, net)]
+                    own_mv = result["nets"][net]["mv"]
+                    scaled = 1.25 * (top_mv + own_mv)
+                    share = 100 * scaled / (1e3 * volts)
+                    verdict = "pass" if share <= 3.0 else "FAIL"
+                    print(f"{instance:<12} {net:<4} {top_mv:5.2f} mV {own_mv:5.2f} mV {top_mv + own_mv:5.2f} mV "
+                          f"{scaled:6.2f} mV {share:5.2f}% of 3%  {verdict}")
+                    if verdict != "pass":
+                        failures.append(instance)
             cluster = {net: max(result["nets"][net]["share"] for result in results.values()) for net in NETS}
             print(f"\n{'level':<12} {'net':<4} {'at peak':>8} {'at 1.25 x':>10} {'share':>6}")
             for net in NETS:
