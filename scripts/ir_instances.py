@@ -218,7 +218,7 @@ def main():
                 print(f"ir instances: {instance} run ended with {status}")
             results[instance] = read_drops(out, volts)
             picture = args.pictures / f"ir_{instance}.png"
-            ir_map.draw(results[instance], instance, limit, picture, volts)
+            ir_map.draw(results[instance], instance, 1.25 * limit, picture, volts, factor=1.25)
             print(f"ir instances: {instance} map in {picture}")
         except Failure as failure:
             print(f"FAIL: {instance}: {failure}")
@@ -267,6 +267,14 @@ def main():
                     if verdict != "pass":
                         failures.append(instance)
             cluster = {net: max(result["nets"][net]["share"] for result in results.values()) for net in NETS}
+            try:
+                picture = args.pictures / "ir_mud_top.png"
+                ir_map.draw(read_drops(args.top, volts), "mud_top", 2.0, picture, volts, factor=1.25, frame="die",
+                            bin_um=5.0)
+                print(f"ir instances: mud_top map in {picture}")
+            except Failure as failure:
+                print(f"FAIL: top map: {failure}")
+                failures.append("top")
             print(f"\n{'level':<12} {'net':<4} {'at peak':>8} {'at 1.25 x':>10} {'share':>6}")
             for net in NETS:
                 print(f"{'mud_cluster':<12} {net:<4} {cluster[net]:7.3f}% {1.25 * cluster[net]:9.3f}% {1.0:5.1f}%")

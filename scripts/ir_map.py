@@ -25,8 +25,8 @@ def color(share):
     return (red << 16) | (green << 8) | blue
 
 
-def draw(result, instance, limit_pct, picture, volts=0.63):
-    """Worst drop in each 2 um square of the cluster, VDD left and VSS right, scaled to the limit."""
+def draw(result, instance, limit_pct, picture, volts=0.63, factor=1.0, frame="cluster", bin_um=BIN_UM):
+    """Worst drop in each square of the level, VDD left and VSS right, at factor times peak, scaled to the limit."""
     limit_mv = limit_pct / 100 * volts * 1e3
     layout = kdb.Layout()
     layout.dbu = 0.001
@@ -42,18 +42,18 @@ def draw(result, instance, limit_pct, picture, volts=0.63):
     height = every[:, 1].max() - y_low
     for offset, net in ((0.0, "VDD"), (width + GAP_UM, "VSS")):
         points = result["nets"][net]["points"]
-        columns = int(width // BIN_UM) + 1
-        rows = int(height // BIN_UM) + 1
+        columns = int(width // bin_um) + 1
+        rows = int(height // bin_um) + 1
         worst = numpy.full((rows, columns), -1.0)
-        column = ((points[:, 0] - x_low) // BIN_UM).astype(int)
-        row = ((points[:, 1] - y_low) // BIN_UM).astype(int)
-        numpy.maximum.at(worst, (row, column), points[:, 2] * 1e3)
+        column = ((points[:, 0] - x_low) // bin_um).astype(int)
+        row = ((points[:, 1] - y_low) // bin_um).astype(int)
+        numpy.maximum.at(worst, (row, column), factor * points[:, 2] * 1e3)
         for (j, i), drop in numpy.ndenumerate(worst):
             if drop < 0:
                 continue
             level = min(int(drop / limit_mv * LEVELS), LEVELS - 1)
-            top.shapes(levels[level]).insert(kdb.DBox(offset + i * BIN_UM, j * BIN_UM,
-                                                      offset + (i + 1) * BIN_UM, (j + 1) * BIN_UM))
+            top.shapes(levels[level]).insert(kdb.DBox(offset + i * bin_um, j * bin_um,
+                                                      offset + (i + 1) * bin_um, (j + 1) * bin_um))
         # ring the worst point
         worst_x, worst_y, _ = points[points[:, 2].argmax()]
         center_x, center_y = offset + worst_x - x_low, worst_y - y_low
@@ -62,13 +62,13 @@ def draw(result, instance, limit_pct, picture, volts=0.63):
         top.shapes(mark).insert(ring)
         figure = result["nets"][net]
         top.shapes(text).insert(kdb.DText(
-            f"{net}  {figure['share']:.3f}%  {figure['mv']:.2f} mV at ({worst_x:.1f}, {worst_y:.1f})",
+            f"{net}  {factor * figure['share']:.3f}%  {factor * figure['mv']:.2f} mV at ({worst_x:.1f}, {worst_y:.1f})",
             kdb.DTrans(offset, height + 14)))
 
     # add the title and a scale of the limit
     top.shapes(text).insert(kdb.DText(
-        f"{instance}: static IR drop at peak power, SS, {result['power_mw']:.1f} mW; limit {limit_pct}% ({limit_mv:.2f} mV);"
-        " cluster coordinates in um",
+        f"{instance}: static IR drop at {factor:g} x peak power, SS, {factor * result['power_mw']:.1f} mW;"
+        f" share {limit_pct}% ({limit_mv:.2f} mV); {frame} coordinates in um",
         kdb.DTrans(0, height + 34)))
     scale_width = 2 * width + GAP_UM
     for level in range(LEVELS):
