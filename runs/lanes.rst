@@ -71,7 +71,8 @@ RTL of commit 2ac76d5 from git as the reference, with scan_en held at 0 and the 
 care, because that RTL's channel writer still read past its queue. It proved the two equal (exit 0,
 22 s), and it fails on the 8-lane netlist as it must (not equivalent at a channel memory's address
 pin, exit 1). A count outside the range stops synthesis with the RTL's own message, which was seen
-at 7 and 19 lanes (``mud_cluster: LANES is 7, outside the range of 8 to 18``). *Log excerpts*, section
+at 7 and 19 lanes (``mud_cluster: LANES is 7, outside the range of 8 to 18``), and the bench fails on
+the same message from an assertion (``make lanes-bench LANES_COUNTS=7``). *Log excerpts*, section
 *Lane counts*, holds the tools' lines.
 
 The frame length at the top
