@@ -737,7 +737,9 @@ Eight lanes would come nearer 72,000 cells (87,656 in *Runs*, section *Lane
 counts*) but miss the carrier's throughput, so the planned size is corrected
 to about 96,000 cells a cluster and 33,000 at the top, about 416,000 in all.
 The matched-filter shift of the review of the changes (C1) adds about 3,500
-cells, and a cluster now synthesizes to 99,777 cells (24,931 registers).
+cells, to 99,777. The bounded head select of the channel writer's queue (review
+finding F1) then removes 606, and a cluster now synthesizes to 99,171 cells
+(24,931 registers). The outline, fixed at the RTL freeze, is unchanged.
 
 The floorplan derives the outline from the netlist. It counts every flip-flop
 as the scan flip-flop that replaces it, adds the 14,747 um2 of memories, and
