@@ -124,7 +124,10 @@ def main():
         print(f"stream: error: expected one top cell {top.name}, found {tops}")
         return 1
 
-    layout.write(args.out)
+    # write no timestamps, so that one DEF always streams to the same bytes, whose digest sign-off compares
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"stream: wrote {args.out} ({len(masters)} masters, top {top.name})")
     return 0
 
