@@ -22,7 +22,8 @@ UNITS = {
     "u_apb_regs": "APB registers",
     "u_apb_bridge": "APB bridge",
     "u_tap": "TAP",
-    "u_dist": "antenna distribution",
+    "u_antenna_dist": "antenna distribution",
+    "u_slot_list": "slot list",
 }
 
 
