@@ -240,3 +240,23 @@ something.
      - not routed
      - not measured
      - lanes.rst
+   * - mud_cluster
+     - a67ab82, channel writer fix and LANES, whole sign-off run from a clean checkout: SIGNOFF PASS
+     - final database and GDS, ECO
+     - sign-off 0.1
+     - 0
+     - sign-off 2.7
+     - none reported
+     - 0
+     - 69%
+     - closure.rst
+   * - mud_top
+     - a67ab82, whole sign-off run after the cluster's: SIGNOFF PASS
+     - final database and GDS, ECO
+     - sign-off 12.5
+     - 0
+     - sign-off 6.5
+     - none reported
+     - 0
+     - 27%
+     - closure.rst
