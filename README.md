@@ -9,37 +9,43 @@ results into a consensus and orders the detected vectors for the demapper. It is
 
 <img src="runs/mud_top_final.png" width="420" alt="mud_top final layout: four clusters, the spine between them and the PLL keep-out on the north edge">
 
-The design is **not signed off**. In the last whole runs (commit 350de58) `mud_cluster` gives SIGNOFF
-PASS, and `mud_top` passes 28 checks and fails only `levels`, which did not accept the cluster's run
-beside it (`runs/last_whole_runs.rst`). Every open item stands in `signoff/pending`.
+Both levels are **signed off** at commit a67ab82: one `make signoff` from an empty build folder in a
+fresh checkout of that commit gave SIGNOFF PASS at `mud_cluster` (28 checks) and at `mud_top` (29 checks,
+with `levels` and the outline goals), and the project's own checks passed (`runs/closure.rst`). The
+pending list is empty.
 
-The RTL is frozen at commit 2ac76d5. After it, an RTL change needs a reason from a sign-off report, a
-review finding or a failing test.
+The RTL is frozen at commit 2ac76d5. The changes after it have their reasons in the design review: the
+channel writer's head select (finding F1), the lane-count parameter and the issue control's frame that
+follows it (F5). At 16 lanes they leave both synthesized netlists equal to the frozen design's, the
+cluster's proved equal to the frozen RTL.
 
 ## Targets and results
 
 Each figure names the run that made it; `runs/README.rst` has the table of runs and a record of each.
-Sign-off figures are the sign-off command's own, at SS with 5% OCV and extracted parasitics.
+Sign-off figures are the sign-off command's own, at SS with 5% OCV and extracted parasitics. "Closure
+run" is the `make signoff` run of commit a67ab82.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Slot goal: overhead + 27,216 x subcarrier cycles | at most 700,000 | 0 + 27,216 x 20.028 = 545,082 | sign-off `bench` and `goals`, top level |
-| clk_core setup, cluster | 0 | +4.4 ps | whole cluster sign-off run, 350de58 (PASS) |
-| clk_core setup, top | 0 | +21.7 ps | whole top sign-off run, 350de58 |
-| Hold, both modes, SS and FF | 0 | +3.4 ps cluster, +6.2 ps top | the same runs |
-| Flat timing across the hierarchy, both modes, SS and FF | 0 | +7.7 ps setup, +7.0 ps hold between registers | `make flat-timing`, 45982d6 |
-| Consensus round trip | at most 10 cycles | 9 registers, 8 cycles | `make consensus-latency` on the final netlists |
-| SLVT share | at most 28% of cells | cluster 17.7%, top 16.3% | `make slvt-share` on the final databases |
-| Static IR drop, cluster | 0.8% at peak | 0.69% (worst instance of four: 0.76% on the layout before the M5 change) | cluster sign-off run, 350de58; `make ir-instances` |
-| Static IR drop, top | 1.6% at peak | 1.44% from the sign-off solver script with the clusters' power (the last run's 0.57% leaves it out) | `runs/first_full_pass.rst`, `runs/last_whole_runs.rst` |
-| Router violations | 0 | 0 at both levels | last whole runs, 350de58 |
-| DRC and LVS | clean | clean at both levels | last whole runs, 350de58 |
-| Cells, cluster | 144,000 (locked), about 110,000 for sign-off | 99,759 synthesized, 126,243 placed | cluster run, bd3253e |
-| Cells, top | 60,000 (locked) | 33,319 synthesized | top run, a35aa61 |
-| Partition utilization | 63% at the start | 68% final | cluster run, bd3253e |
-| Outline | about 1.6:1 | 636.3 x 401.8 um, 1.58:1 | `doc/specification.rst` |
-| Coverage | 90% of lines and branches | cluster 99.6% and 99.2%, top 99.4% and 99.0% | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control logic | cluster 28 of 30 and 19 of 20, top 27 of 30 and 17 of 20 | last whole runs, 350de58 |
+| Slot goal: overhead + 27,216 x subcarrier cycles | at most 700,000 | 0 + 27,216 x 20.028 = 545,082 | closure run, top `goals` |
+| clk_core setup, cluster | 0 | +0.1 ps (input ports; +32.8 ps between registers) | closure run (PASS) |
+| clk_core setup, top | 0 | +12.5 ps | closure run (PASS) |
+| Hold, both modes, SS and FF | 0 | +2.7 ps cluster, +6.5 ps top | closure run |
+| Flat timing across the hierarchy, between registers | 0 | setup +25.3 ps, hold +6.5 ps (both modes, SS and FF) | `make flat-timing`, closure run |
+| Consensus round trip | at most 10 cycles | 9 registers, 8 cycles | `make consensus-latency`, closure run |
+| SLVT share | at most 28% of cells | cluster 24.6%, top 15.4% | `make slvt-share`, closure run |
+| Static IR drop, cluster (limit at peak) | 0.8% | VDD 0.724%, VSS 0.584% | closure run, cluster `ir` |
+| Static IR drop, top with the clusters' power (limit at peak) | 1.6% | VDD 1.474%, VSS 1.528% | closure run, top `ir` |
+| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | see `doc/power.rst` | `make ir-instances` |
+| Power at peak | none stated | 120.7 mW a cluster, 527.2 mW the detector | closure run, `power` |
+| Outline | about 1.6:1; cluster at most 52,100 um2, die at most 256,000 um2 | 272.2 x 191.2 um (52,026 um2); 636.3 x 401.8 um (255,633 um2), 1.58:1 | closure run, `goals` |
+| Router violations, DRC and LVS | 0, clean | 0, clean at both levels | closure run |
+| Cells, cluster | 144,000 (locked), about 110,000 for sign-off | 99,153 synthesized, 128,123 placed | closure run; `make cell-kinds` |
+| Cells, top | 60,000 (locked) | 33,319 synthesized, 42,223 placed | closure run; `make cell-kinds` |
+| Partition utilization | 63% at the start | 69% final | `make clock-report`, closure run |
+| Coverage | 90% of lines and branches | cluster 99.6% and 99.2%, top 99.4% and 99.0% | closure run, `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | cluster 28 of 30 and 17 of 20, top 27 of 30 and 17 of 20 | closure run, `mutants` |
+| Lane count | 8 to 18, planned 16 | 16; 8 to 15 lanes take 40 cycles a subcarrier | `runs/lanes.rst` |
 | Detection error against floating-point ADMM | none stated | 0.2 to 1.1 dB per layer with layers 29 dB apart | `doc/model.rst`, section Layers far apart |
 
 ## Layout of the repository
@@ -67,26 +73,33 @@ sign-off command `signoff`, which judges every level and which the project needs
 says which tool runs each step.
 
     make final            # both levels from synthesis to the final database, netlist and GDS
-    make views            # hand-off views of both levels: LEF, Liberty and SPEF per corner, netlist, SDC
+    make views            # hand-off views of both levels: LEF, Liberty and SPEF per corner, netlists, SDC, grid DEF
+    make handoff          # one folder a level in build/handoff with every view and a manifest of digests
     make equiv            # equivalence of the synthesized and final netlists with the RTL
-    make netlist-sims     # scan flush, four-state reset, MBIST and TAP simulations on the final netlists
-    make analysis         # flat timing, SLVT share, clock trees, consensus round trip, per-instance IR
+    make netlist-sims     # scan flush and share, four-state reset, MBIST of all 79 memories and the TAP
+    make analysis         # flat timing, SLVT share, clock trees, consensus round trip, per-instance IR,
+                          # cells by kind, worst paths
+    make lanes-bench      # the top-level bench at 8, 12, 16 and 18 lanes
     make pictures         # pictures of the placed and final levels in runs/
-    make signoff          # whole sign-off of both levels, then the checks above
+    make signoff          # whole sign-off of the cluster, then of the top, then the checks above
     make test             # the test command that CI runs
 
-`make test` runs the model's check of every case, `signoff run --only lock,design,bench` and coverage
-on both levels, the mutation run, the flow through the final stage with a gate that fails on router
-violations or negative slack not named in `signoff/pending`, equivalence of both levels, the floorplan
-and scan check, and early sign-off on the placed levels. It ends in a line of passed and failed steps. A
-run in a fresh clone with an empty HOME gave 11 passed, 0 failed in 34 minutes (commit d2f101b).
+A level's stage runs again only when the content of its inputs changes, so a build folder kept from an
+earlier checkout is reused. `make -j2 signoff` lets the top's layout run beside the cluster's sign-off.
+`make signoff SIGNOFF_FLAGS=--release` runs the release bars, and `SIGNOFF_FLAGS=--record` writes the
+figures into `runs/signoff.csv`.
+
+`make test` runs the model's check of every case (also at 8 lanes), `signoff run --only
+lock,design,bench` and coverage on both levels, the bench at 8, 12 and 18 lanes, the mutation run, the
+flow through the final stage with a gate that fails on router violations or negative slack not named in
+`signoff/pending`, equivalence of both levels, the floorplan and scan check, and early sign-off on the
+placed levels. It ends in a line of passed and failed steps. A run in a fresh clone with an empty HOME
+gave 11 passed, 0 failed in 34 minutes at commit d2f101b, before the lane-count steps were added.
 
 ## State
 
-See *Runs*, section *Last whole runs*, for the verdicts of the last whole sign-off runs of both levels.
-
-Open:
-
-* The top's `levels` check, and with it the top's drop with the clusters' power in a sign-off run.
-* The LANES parameter is missing: the lane count is fixed at 16 (listed in `signoff/pending`).
-* The signed-off state needs one `make signoff` run that gives SIGNOFF PASS at both levels.
+Signed off at commit a67ab82 (`runs/closure.rst`). Nothing is pending. Known weaknesses, each with
+its reason, are listed in `doc/integration.rst`, section Known misses and weaknesses: the thin setup
+margin at the cluster's input ports, the typical-only SRAM views behind every timing, power and drop
+figure, the top level without clock gates, the surviving mutants, and the checks that are not made
+(dynamic drop, electromigration, shift-mode power).
