@@ -14,7 +14,9 @@ and the bump list is written by the top's grid script. Every figure in this
 document was read back from the final DEF of each level by
 ``scripts/grid_report.py``, on the layouts that the last whole runs judged
 (*Runs*, section *Last whole runs*, commit 350de58; cluster DEF ``273e5106``,
-top DEF ``24f0552d``), and agrees with the scripts.
+top DEF ``24f0552d``), and agrees with the scripts. The report gives the same
+lines, apart from the file names, on the signed-off layouts of commit a67ab82
+(*Runs*, section *Closure*; cluster DEF ``040a3b69``, top DEF ``d07af5f9``).
 
 
 Bumps and feed points
