@@ -226,3 +226,30 @@ The flat timing script also prints nine port paths of the channel stream at -5.7
 judge. It times the top's input ports against the mean clock arrival over both levels' registers
 (556 ps at SS, against 537 ps over the top's own), while sign-off counts the budget from the top's own
 registers, where these paths have +12.5 ps. The 18 ps between the two is the difference of the means.
+
+The project's checks in the same run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make netlist-sims`` and ``make equiv`` ran on the final netlists of a67ab82 in the same ``make
+signoff`` and passed:
+
+.. code-block:: text
+
+   scan: shift clock period 5.000 ns (200 MHz) on clk_core, pclk and tck
+   scan: 38 chains flushed, 64 bits each checked after their length
+   scan share: mud_top with 4 x mud_cluster: 108556 of 108566 flops scanned (99.991%)
+   mbist_map: 79 memories reported with their own numbers
+   netlist run: PASS (NETLIST PASS) in 11 s, log build/netsim/mbist.log
+   netlist run: PASS (NETLIST PASS) in 9 s, log build/netsim/tap.log
+   netlist run: PASS (NETLIST PASS) in 3 s, log build/netsim/reset_minimum.log
+   equivalence mud_cluster synth: EQUIVALENT (exit 0)
+   equivalence mud_cluster final: EQUIVALENT (exit 0)
+   equivalence mud_top synth: EQUIVALENT (exit 0)
+   equivalence mud_top final: EQUIVALENT (exit 0)
+
+The analysis passed flat timing, the SLVT share, the clock report, the consensus round trip and the
+cell kinds. Its per-instance IR runs of ``u_cluster0`` and ``u_cluster1`` ended, and that of
+``u_cluster2`` stopped when the build machine's disk filled (``No space left on device``, from other
+build folders kept on it), so ``make signoff`` ended with an error there. The runs of ``u_cluster2``
+and ``u_cluster3`` were made again by hand on the same build folder once space was freed; *Margarite-MUD
+power and IR drop* gives the four instances.
