@@ -1,8 +1,8 @@
 Margarite-MUD power and IR drop
 ===============================
 
-The detector draws about 510 mW at its peak workload at the SS corner (0.63 V,
-100 C): about 116 mW in each of the four clusters and 46 mW in the top's own
+The detector draws about 527 mW at its peak workload at the SS corner (0.63 V,
+100 C): about 121 mW in each of the four clusters and 45 mW in the top's own
 logic and memories. Static IR drop is limited to 3% of the supply per rail at
 1.25 times that power, shared between the top's grid and the grid of each
 cluster. The grid itself is described in *Margarite-MUD power grid*.
@@ -27,29 +27,29 @@ and the activity of that window, at SS.
      - Peak, mW
      - 1.25 x peak, mW
    * - one cluster
-     - 56.6
-     - 11.0
-     - 48.7
-     - 116.2
-     - 145.2
+     - 61.1
+     - 10.8
+     - 48.8
+     - 120.7
+     - 150.8
    * - 4 clusters
-     - 226.2
-     - 43.8
-     - 194.7
-     - 464.8
-     - 580.9
+     - 244.4
+     - 43.2
+     - 195.0
+     - 482.7
+     - 603.3
    * - top's own
-     - 22.4
-     - 6.3
-     - 17.0
-     - 45.7
-     - 57.2
+     - 21.5
+     - 6.0
+     - 17.1
+     - 44.6
+     - 55.7
    * - detector
-     - 248.7
-     - 50.1
-     - 211.7
-     - 510.5
-     - 638.1
+     - 265.9
+     - 49.2
+     - 212.1
+     - 527.2
+     - 659.0
 
 The columns are the groups of sign-off's power report:
 
@@ -59,25 +59,21 @@ The columns are the groups of sign-off's power report:
 * SRAMs is the requirements' full-access estimate for every macro at all
   times (45 mW a cluster, 16 mW at the top, as in *Margarite-MUD
   specification*, section Power and IR drop), plus the leakage and pin power
-  that the macros' abstract Liberty views give (3.7 mW a cluster, 1.0 mW at
+  that the macros' abstract Liberty views give (3.8 mW a cluster, 1.1 mW at
   the top).
 
 The SRAM column is an estimate, because the memories have abstract,
 typical-only views. Every figure rests on activity from a simulation without
-cell delays, so glitch power is left out. The detector draws 0.81 A at peak
-and 1.01 A at 1.25 times peak, about 19 mA per VDD bump on average at the
+cell delays, so glitch power is left out. The detector draws 0.84 A at peak
+and 1.05 A at 1.25 times peak, about 20 mA per VDD bump on average at the
 higher figure.
 
-The cluster's figures come from its last whole sign-off run (*Runs*, section
-*Last whole runs*, commit 350de58), with the activity of ``u_cluster0`` in the
-top-level testbench. The top's figures come from the top's run of the power
-and IR checks with that cluster report in place (*Runs*, *Closure*, section
-The top's levels check), on the same layouts. Its own logic, clock and SRAM
-figures equal those of its last whole run to the tenth of a mW, and it counts
-each cluster at 116.2 mW. The per-instance runs of ``make ir-instances`` gave
-119.8 to 120.3 mW for each cluster with its own activity (*Runs*, section
-*First full pass*; three on the layout before the M5 change, ``u_cluster3``
-on the final one), which would put the detector at about 526 mW. The closure run will settle which figure stands.
+The figures come from the closure run of commit a67ab82 (*Runs*, section
+*Closure*): the cluster's whole sign-off run, with the activity of
+``u_cluster0`` in the top-level testbench, and the top's whole run, which
+counts each cluster at that run's 120.7 mW. The per-instance runs of ``make
+ir-instances`` on the same layout give 120.7 to 120.8 mW for each cluster with
+its own activity.
 
 The tables in this document are printed by ``scripts/power_tables.py`` from
 the sign-off reports. After a new run you can regenerate them, for example:
@@ -151,87 +147,87 @@ share of its level.
      - Worst node
    * - ``mud_top``
      - VDD
-     - 8.94 (1.419%)
-     - 11.17
-     - 12.60
-     - 1.43
-     - ``u_cluster0`` (136.08, 94.264)
-   * - ``mud_top``
-     - VSS
-     - 9.28 (1.473%)
+     - 9.28 (1.474%)
      - 11.60
      - 12.60
      - 1.00
+     - ``u_cluster0`` (136.08, 94.264)
+   * - ``mud_top``
+     - VSS
+     - 9.63 (1.528%)
+     - 12.04
+     - 12.60
+     - 0.56
      - ``u_cluster2`` (500.202, 93.88)
    * - ``u_cluster0``
      - VDD
-     - 3.81 (0.604%)
-     - 4.76
+     - 4.56 (0.724%)
+     - 5.70
      - 6.30
-     - 1.54
-     - ``clkbuf_6_21__f_clk_core`` (249.615, 187.65)
+     - 0.60
+     - ``clkbuf_leaf_517_clk_core`` (249.642, 188.73)
    * - ``u_cluster0``
      - VSS
-     - 4.37 (0.693%)
-     - 5.46
+     - 3.68 (0.584%)
+     - 4.60
      - 6.30
-     - 0.84
-     - ``clkbuf_leaf_168_clk_core`` (249.642, 188.46)
+     - 1.70
+     - ``clkbuf_leaf_519_clk_core`` (249.642, 187.92)
    * - ``u_cluster1``
      - VDD
-     - 4.52 (0.717%)
-     - 5.65
+     - 4.56 (0.724%)
+     - 5.70
      - 6.30
-     - 0.65
-     - ``clkbuf_leaf_862_clk_core`` (249.642, 188.73)
+     - 0.60
+     - ``clkbuf_leaf_517_clk_core`` (249.642, 188.73)
    * - ``u_cluster1``
      - VSS
-     - 3.97 (0.630%)
-     - 4.96
+     - 3.68 (0.584%)
+     - 4.60
      - 6.30
-     - 1.34
-     - ``clkbuf_6_81__f_clk_core`` (249.561, 187.92)
+     - 1.70
+     - ``clkbuf_leaf_519_clk_core`` (249.642, 187.92)
    * - ``u_cluster2``
      - VDD
-     - 4.77 (0.757%)
-     - 5.96
+     - 4.56 (0.724%)
+     - 5.70
      - 6.30
-     - 0.34
-     - ``clkbuf_leaf_481_clk_core`` (249.642, 187.65)
+     - 0.60
+     - ``clkbuf_leaf_517_clk_core`` (249.642, 188.73)
    * - ``u_cluster2``
      - VSS
-     - 4.33 (0.687%)
-     - 5.41
+     - 3.68 (0.584%)
+     - 4.60
      - 6.30
-     - 0.89
-     - ``clkbuf_leaf_481_clk_core`` (249.642, 187.38)
+     - 1.70
+     - ``clkbuf_leaf_519_clk_core`` (249.642, 187.92)
    * - ``u_cluster3``
      - VDD
-     - 4.77 (0.757%)
-     - 5.96
+     - 4.56 (0.724%)
+     - 5.70
      - 6.30
-     - 0.34
-     - ``clkbuf_leaf_481_clk_core`` (249.642, 187.65)
+     - 0.60
+     - ``clkbuf_leaf_517_clk_core`` (249.642, 188.73)
    * - ``u_cluster3``
      - VSS
-     - 4.33 (0.687%)
-     - 5.41
+     - 3.68 (0.584%)
+     - 4.60
      - 6.30
-     - 0.89
-     - ``clkbuf_leaf_481_clk_core`` (249.642, 187.38)
+     - 1.70
+     - ``clkbuf_leaf_519_clk_core`` (249.642, 187.92)
    * - both levels, worst of each
      - VDD
-     - 13.71 (2.176%)
-     - 17.14
+     - 13.84 (2.197%)
+     - 17.30
      - 18.90
-     - 1.76
+     - 1.60
      - sum
    * - both levels, worst of each
      - VSS
-     - 13.65 (2.167%)
-     - 17.06
+     - 13.31 (2.113%)
+     - 16.64
      - 18.90
-     - 1.84
+     - 2.26
      - sum
 
 Cluster nodes are in the cluster's own coordinates, and the top's in the
@@ -241,37 +237,23 @@ cluster, a cluster's worst beside its register files in the north-east
 corner), so the sum is an upper bound. Every instance and both rails are
 within their shares.
 
-The figures come from these runs, the latest recorded:
+The top's figures come from its whole sign-off run of the closure run, and
+the four instances' from ``make ir-instances`` on the same layouts (commit
+a67ab82; the runs of ``u_cluster2`` and ``u_cluster3`` made again by hand after
+the disk filled, as *Runs*, section *Closure*, says). All four instances give
+the same worst drop, 4.56 mV on VDD and 3.68 mV on VSS, at the same clock-tree
+buffers in the north-east corner. The clock network switches the same way in
+every instance and is the largest load there, so the instances' different data
+activity moves their total power by 0.1 mW and their worst node by less than
+0.01 mV.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Instance
-     - Run
-     - Layout
-   * - ``mud_top``
-     - power and IR of the top with the cluster's report in place (*Runs*,
-       *Closure*, section The top's levels check)
-     - the last whole runs' layouts
-   * - ``u_cluster0``
-     - the cluster's last whole sign-off run, commit 350de58 (*Runs*, section
-       *Last whole runs*)
-     - the last whole runs' layout, M5 at 1.8 um
-   * - ``u_cluster1``, ``u_cluster2``
-     - ``make ir-instances`` (*Runs*, section *First full pass*)
-     - the layout of 00:52, before the M5 change (M5 at 2.7 um)
-   * - ``u_cluster3``
-     - ``make ir-instances``
-     - the last whole runs' layout
-
-The M5 change between the two layouts lowered the drop of ``u_cluster0`` on
-VDD from 4.77 mV (its instance run on the earlier layout) to 3.81 mV (the
-whole run on the final one). Yet ``u_cluster2`` on the earlier layout and
-``u_cluster3`` on the final one report the same worst node and the same
-4.771 mV, which is not explained, so the ``u_cluster3`` figure may not reflect
-the final layout. These figures will be replaced by those of the closure run, in
-which every instance runs on the final layout. The IR maps of the four
-instances are ``runs/ir_u_cluster0.png`` to ``runs/ir_u_cluster3.png``.
+``make ir-instances`` also adds the top grid's drop at each instance's own
+supply point to the instance's drop, scales the sum by 1.25 and holds it to the
+3% per rail. The worst is ``u_cluster0`` on VDD, 17.3 mV or 2.75% (9.28 mV of
+the top's and 4.56 mV of its own at peak), and ``u_cluster2`` on VSS, 16.6 mV
+or 2.64%. The maps of the four instances at 1.25 times peak, against the
+cluster's share, are ``runs/ir_u_cluster0.png`` to ``runs/ir_u_cluster3.png``,
+and the top's map against its share is ``runs/ir_mud_top.png``.
 
 
 Place in the Vmin guardband
@@ -282,7 +264,7 @@ that each cell sees that voltage. A cell in fact sees the voltage at the bumps
 less the drop of the top's grid and of its cluster's grid. The static limit
 therefore fixes how much of the part's voltage margin the die itself may use:
 at most 18.9 mV at 1.25 times peak power, of which the measured worst stack
-takes 17.1 mV.
+takes 17.3 mV.
 
 A part's Vmin is the lowest supply at its pins at which it still works.
 *Shmoo, Characterization and Guardbands*, section Test Limits and
@@ -329,5 +311,3 @@ Not analysed
 * Electromigration of the straps and vias.
 * Power and drop in scan shift and capture.
 * Power at the TT and FF corners, where leakage is higher.
-* The drop of ``u_cluster1`` and ``u_cluster2`` on the final layout, which
-  the closure run will measure.
