@@ -320,9 +320,9 @@ and *Closure*).
      - The fresh-clone rehearsal of the test command dated from before the
        last grid and test changes.
      - minor
-     - Rerun at the closure commit with an empty HOME.
-     - Fresh-clone run of ``make test`` (README, section Building and
-       testing).
+     - Rerun in a fresh clone with an empty HOME at the release commit,
+       whose layouts are the closure run's: 13 passed, 0 failed.
+     - Fresh-clone run of ``make test`` (*Runs*, section *Release 1.0*).
    * - F5
      - The requirements' size parameter (lanes, 8 to 18) was missing from the
        RTL.

@@ -260,3 +260,13 @@ something.
      - 0
      - 27%
      - closure.rst
+   * - mud_cluster, mud_top
+     - 440b92b, release 1.0, ``--release`` sign-off run: SIGNOFF PASS at both levels
+     - final database and GDS, ECO
+     - sign-off 0.1 and 12.5
+     - 0
+     - sign-off 2.7 and 6.5
+     - none reported
+     - 0
+     - 69% and 27%
+     - release_1.0.rst

@@ -9,6 +9,10 @@ results into a consensus and orders the detected vectors for the demapper. It is
 
 <img src="runs/mud_top_final.png" width="420" alt="mud_top final layout: four clusters, the spine between them and the PLL keep-out on the north edge">
 
+**Release 1.0 is commit 440b92b.** `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at both
+levels on it, with the record check against `runs/signoff.csv`; `make handoff` builds its hand-off
+folders, and the test command passed in a fresh clone with an empty HOME (`runs/release_1.0.rst`).
+
 Both levels are **signed off** at commit a67ab82: one `make signoff` from an empty build folder in a
 fresh checkout of that commit gave SIGNOFF PASS at `mud_cluster` (28 checks) and at `mud_top` (29 checks,
 with `levels` and the outline goals), and the project's own checks passed (`runs/closure.rst`). The
@@ -36,7 +40,7 @@ run" is the `make signoff` run of commit a67ab82.
 | SLVT share | at most 28% of cells | cluster 24.6%, top 15.4% | `make slvt-share`, closure run |
 | Static IR drop, cluster (limit at peak) | 0.8% | VDD 0.724%, VSS 0.584% | closure run, cluster `ir` |
 | Static IR drop, top with the clusters' power (limit at peak) | 1.6% | VDD 1.474%, VSS 1.528% | closure run, top `ir` |
-| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | see `doc/power.rst` | `make ir-instances` |
+| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | worst u_cluster0 VDD 2.75%, u_cluster2 VSS 2.64% | `make ir-instances` on the closure run's layouts, `doc/power.rst` |
 | Power at peak | none stated | 120.7 mW a cluster, 527.2 mW the detector | closure run, `power` |
 | Outline | about 1.6:1; cluster at most 52,100 um2, die at most 256,000 um2 | 272.2 x 191.2 um (52,026 um2); 636.3 x 401.8 um (255,633 um2), 1.58:1 | closure run, `goals` |
 | Router violations, DRC and LVS | 0, clean | 0, clean at both levels | closure run |
@@ -94,11 +98,16 @@ lock,design,bench` and coverage on both levels, the bench at 8, 12 and 18 lanes,
 flow through the final stage with a gate that fails on router violations or negative slack not named in
 `signoff/pending`, equivalence of both levels, the floorplan and scan check, and early sign-off on the
 placed levels. It ends in a line of passed and failed steps. A run in a fresh clone with an empty HOME
-gave 11 passed, 0 failed in 34 minutes at commit d2f101b, before the lane-count steps were added.
+gave 13 passed, 0 failed in 49 minutes at commit 440b92b, on a machine shared with the release run.
+
+`make netlist-sims` (scan flush of all 38 chains at 200 MHz, scan share, MBIST of all 79 memories from
+APB and the TAP with faults, TAP instructions and aborts, four-state reset) and `make equiv` ran on the
+final netlists of commit a67ab82 in the closure run, which are those of release 1.0.
 
 ## State
 
-Signed off at commit a67ab82 (`runs/closure.rst`). Nothing is pending. Known weaknesses, each with
+Signed off at commit a67ab82 (`runs/closure.rst`) and released as 1.0 at commit 440b92b
+(`runs/release_1.0.rst`). Nothing is pending. Known weaknesses, each with
 its reason, are listed in `doc/integration.rst`, section Known misses and weaknesses: the thin setup
 margin at the cluster's input ports, the typical-only SRAM views behind every timing, power and drop
 figure, the top level without clock gates, the surviving mutants, and the checks that are not made
