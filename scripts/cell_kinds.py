@@ -303,7 +303,7 @@ def scan_hops(connections, kinds):
             continue
         buffers = 0
         inst, pin = connections.driver_of(flop, "SI")
-        while inst not in (None, "PIN") and pin != "QN" and re.match(r"^(BUF|INV)", masters[inst]):
+        while inst not in (None, "PIN") and pin != "QN" and re.match(r"^(BUF|INV|HB)", masters[inst]):
             buffers += kinds.get(inst) == "hold repair"
             inst, pin = connections.driver_of(inst, "A")
         if inst in (None, "PIN") or pin != "QN" or not masters[inst].startswith("SDFH"):

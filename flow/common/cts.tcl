@@ -13,15 +13,21 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# balance against the hardened blocks
+if {[info exists balance_script]} {
+    source $balance_script
+}
+
+# restitch the scan chains by clock leaf
+# The chains were stitched by location before the tree existed, and hops between leaves would need hold
+# buffers.
+source flow/scan/restitch.tcl
+estimate_parasitics -placement
+
 # repair setup, then hold
 detailed_placement
 repair_timing -setup -repair_tns 100
-# Hold buffers take no SLVT, which would only add leakage and count against the SLVT share.
-set barred [get_lib_cells -quiet -filter "dont_use == 1" */*_ASAP7_75t_SL]
-set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_use *_ASAP7_75t_SL
-set_dont_use $barred
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -193,10 +193,7 @@ while {($setup < 0 || $hold < 0 || $slews || $caps || $fanouts) && $round < $eco
     }
 
     repair_timing -setup -setup_margin $setup_margin
-    set_dont_use *_ASAP7_75t_SL
-    repair_timing -hold -hold_margin $hold_margin
-    unset_dont_use *_ASAP7_75t_SL
-    set_dont_use $barred
+    repair_hold $hold_margin
     detailed_placement
 
     # free the wires of the touched nets

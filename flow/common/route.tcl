@@ -6,12 +6,7 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-# Hold buffers take no SLVT, which would only add leakage and count against the SLVT share.
-set barred [get_lib_cells -quiet -filter "dont_use == 1" */*_ASAP7_75t_SL]
-set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_use *_ASAP7_75t_SL
-set_dont_use $barred
+repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt

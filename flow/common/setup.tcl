@@ -95,3 +95,13 @@ proc report_stage {stage} {
     report_tns -digits 1
     report_design_area
 }
+
+# pad hold paths
+# Hold buffers take no SLVT, which would only add leakage and count against the SLVT share.
+proc repair_hold {margin} {
+    set barred [get_lib_cells -quiet -filter "dont_use == 1" */*_ASAP7_75t_SL]
+    set_dont_use *_ASAP7_75t_SL
+    repair_timing -hold -hold_margin $margin
+    unset_dont_use *_ASAP7_75t_SL
+    set_dont_use $barred
+}

@@ -21,6 +21,21 @@ if {$stage in {5_route 5_1_eco 6_final}} {
     estimate_parasitics -placement
 }
 
+# write the mean clock arrival at the registers
+# A level above balances its own registers against it.
+set arrivals {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+if {![llength $arrivals]} {
+    error "views: no register clock arrival"
+}
+set file [open $views/${level}_$suffix.insertion w]
+puts $file [format %.2f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+close $file
+
 # write this session's corner
 # One corner a session, because a view written with several loaded takes the slow clock-to-output.
 write_timing_model -library_name ${level}_$suffix $views/${level}_$suffix.lib

@@ -7,5 +7,7 @@ run_hook cts
 
 set max_skew 30.0
 set hold_margin 5.0
+set scan_chains {{clk_core 0 8}}
+set scan_sync_pattern *sync*.first*
 
 source flow/common/cts.tcl
