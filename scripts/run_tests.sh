@@ -16,7 +16,9 @@ TEST_STEPS=${TEST_STEPS:-}
 # the checks on its layouts come first and the rest follow, longest first. The make steps in build/ run
 # one at a time, because every make call rewrites the stage stamps there and two calls at once can leave
 # a stamp that rebuilds a stage. A bench or coverage step at -j 4 is counted for 2 cores, because most of
-# its time goes to compiling the bench in one compiler process. The mutants step keeps all 4 busy.
+# its time goes to compiling the bench in one compiler process. The mutants step runs at -j 8 and is
+# counted for 4, because it spends its first 8 minutes or so building the bench and the proof model in
+# about two processes, and its mutant runs and proofs take all 8 only from about when the flow ends.
 order=()
 declare -A cores needs in_build command state pid_step started
 step() {
@@ -42,7 +44,7 @@ step floorplan_check 1 flow yes "make check THREADS=8"
 step early 4 flow no "signoff run signoff/mud_cluster.toml -j 4 --early build/mud_cluster/3_place.def --out build/ci/signoff_cluster_early && signoff run signoff/mud_top.toml -j 4 --early build/mud_top/3_place.def --out build/ci/signoff_top_early"
 
 # Mutants
-step mutants 4 - no "signoff run signoff/mud_top.toml -j 4 --only mutants --out build/ci/signoff_top_mutants"
+step mutants 4 - no "signoff run signoff/mud_top.toml -j 8 --only mutants --out build/ci/signoff_top_mutants"
 
 # Bench of the top at the other lane counts, one sustained run each
 step bench_lanes 2 - no "make lanes-bench BUILD=build/ci LANES_COUNTS='8 12 18'"

@@ -99,13 +99,14 @@ flow through the final stage with a gate that fails on router violations or nega
 `signoff/pending`, equivalence of both levels, the floorplan and scan check, and early sign-off on the
 placed levels. The steps run side by side on the runner's 15 cores (`TEST_CORES`). The flow runs at 8
 threads, and the route gate, equivalence, floorplan check and early sign-off start once it has passed,
-while the steps that read only the RTL and the tests run beside it at `-j 4`. Each step's start and
-result are printed as they happen, its log is kept in `build/ci/NAME.log`, and a failing step prints the
-end of its log. A step that crashes, runs past `TEST_STEP_MINUTES` (60) or cannot start because the flow
-failed counts as failed. You can run some steps alone with `TEST_STEPS` (for example
-`TEST_STEPS="model_cases model_lanes" make test`). The command ends in a line of passed and failed
-steps. The earlier command, which ran the steps one after another, gave 13 passed, 0 failed in 49
-minutes in a fresh clone with an empty HOME at commit 440b92b, on a machine shared with the release run.
+while the steps that read only the RTL and the tests run beside it at `-j 4` (the mutation run at
+`-j 8`). Each step's start and result are printed as they happen, its log is kept in
+`build/ci/NAME.log`, and a failing step prints the end of its log. A step that crashes, runs past
+`TEST_STEP_MINUTES` (60) or cannot start because the flow failed counts as failed. You can run some
+steps alone with `TEST_STEPS` (for example `TEST_STEPS="model_cases model_lanes" make test`). The
+command ends in a line of passed and failed steps. The earlier command, which ran the steps one after
+another, gave 13 passed, 0 failed in 49 minutes in a fresh clone with an empty HOME at commit 440b92b,
+on a machine shared with the release run.
 
 `make netlist-sims` (scan flush of all 38 chains at 200 MHz, scan share, MBIST of all 79 memories from
 APB and the TAP with faults, TAP instructions and aborts, four-state reset) and `make equiv` ran on the
