@@ -119,6 +119,27 @@ foreach box [concat $buffer_channels [list $keepout]] {
     create_blockage -region $box
 }
 
+# take the rows out of the east lane
+# The 10.5 um lane between the output buffer and the east clusters is narrower than a channel with rows
+# may be, so it only routes. Its row segments are the ones that cut_rows left between the two.
+set lane_west [tcl::mathfunc::max {*}[lmap name $buffers {[[$block findInst $name] getBBox] xMax}]]
+set lane_east [expr {round($die_width * $dbu)}]
+foreach inst [$block getInsts] {
+    set bounds [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "mud_cluster" && [$bounds xMin] > $lane_west} {
+        set lane_east [expr {min($lane_east, [$bounds xMin])}]
+    }
+}
+set lane_rows 0
+foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds xMin] >= $lane_west && [$bounds xMax] <= $lane_east} {
+        odb::dbRow_destroy $row
+        incr lane_rows
+    }
+}
+puts [format "east lane: %.3f um wide, %d row segments removed" [expr {double($lane_east - $lane_west) / $dbu}] $lane_rows]
+
 # drop the rows on the die's south and north edges
 # Their outer rails would lie half outside the die, where no strap reaches them.
 foreach row [$block getRows] {
