@@ -226,6 +226,7 @@ foreach inst [$block getInsts] {
 }
 set wide_empty {}
 set wide_bare {}
+set narrow_rows {}
 set widest_bare 0.0
 foreach channel $channels {
     lassign $channel from to x1 y1 x2 y2 width length
@@ -253,12 +254,44 @@ foreach channel $channels {
         if {$width > 12 * $dbu} {
             lappend wide_bare $label
         }
+    } elseif {$width < 14 * $dbu} {
+        lappend narrow_rows "$label, $row_count rows"
     }
 }
 judge [expr {[llength $channels] > 0 && [llength $wide_empty] == 0}] \
     "[llength $channels] channels, every one over 12 um holds placed cells ([llength $wide_empty] empty: [lrange $wide_empty 0 2])"
 judge [expr {[llength $channels] > 0 && [llength $wide_bare] == 0}] \
     [format "channels without rows at most 12 um (widest %.2f um; %d wider: %s)" $widest_bare [llength $wide_bare] [lrange $wide_bare 0 2]]
+judge [expr {[llength $channels] > 0 && [llength $narrow_rows] == 0}] \
+    "channels with rows at least 14 um wide ([llength $narrow_rows] narrower: [lrange $narrow_rows 0 2])"
+
+# taps in every row segment
+# A segment that cut_rows leaves beside a macro may get no tap of the checkerboard, so its end caps,
+# which are the kit's tap cell too, count as its taps.
+set taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [$box xMin]
+}
+set untapped {}
+foreach row $rows {
+    lassign $row row_x1 row_y1 row_x2 row_y2
+    set tapped 0
+    if {[dict exists $taps $row_y1]} {
+        foreach x [dict get $taps $row_y1] {
+            if {$x >= $row_x1 && $x < $row_x2} {
+                set tapped 1
+                break
+            }
+        }
+    }
+    if {!$tapped} {
+        lappend untapped [format "%.3f-%.3f at y %.3f" [um $row_x1] [um $row_x2] [um $row_y1]]
+    }
+}
+judge [expr {[llength $rows] > 0 && [llength $untapped] == 0}] \
+    "[llength $rows] row segments, each with a tap ([llength $untapped] without: [lrange $untapped 0 2])"
 
 # PLL keep-out at the top
 if {$level eq "mud_top"} {
