@@ -12,25 +12,36 @@ analysis_macro_libs = $(foreach m,$(MACROS_$(1)),$(BUILD)/macros/$(m).lib)
 .PHONY: analysis flat-timing slvt-share clock-report consensus-latency ir-instances cell-kinds worst-paths
 analysis: flat-timing slvt-share clock-report consensus-latency ir-instances cell-kinds worst-paths
 
-# netlist and parasitics of each level, redone when the database is newer
+# netlist and parasitics of each level, redone when the database is newer or another one
+# FLAT_BUILD names the build folder whose layouts are timed, which is only read.
+FLAT_BUILD ?= $(BUILD)
+flat_db = $(firstword $(wildcard $(FLAT_BUILD)/$(1)/6_final.odb) $(FLAT_BUILD)/$(1)/5_route.odb)
 $(ANALYSIS_FLAT)/%.spef: FORCE
 	@mkdir -p $(@D)
-	@if [ -f $@ ] && [ $@ -nt $(call analysis_db,$*) ] && [ $@ -nt scripts/flat_timing.tcl ]; then \
-		echo "flat timing: $@ is newer than $(call analysis_db,$*)"; \
+	@if [ -f $@ ] && [ $@ -nt $(call flat_db,$*) ] && [ $@ -nt scripts/flat_timing.tcl ] && \
+		[ "$$(cat $(@D)/$*.source 2>/dev/null)" = "$(call flat_db,$*)" ]; then \
+		echo "flat timing: $@ is newer than $(call flat_db,$*)"; \
 	else \
-		FLAT_STEP=export ANALYSIS_LEVEL=$* ANALYSIS_DB=$(call analysis_db,$*) ANALYSIS_OUT=$(@D) \
-		PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) scripts/flat_timing.tcl 2>&1 | tee $(@D)/$*.export.log | $(ANALYSIS_QUIET); \
+		rm -f $(@D)/$*.source; \
+		FLAT_STEP=export ANALYSIS_LEVEL=$* ANALYSIS_DB=$(call flat_db,$*) ANALYSIS_OUT=$(@D) \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) scripts/flat_timing.tcl 2>&1 | tee $(@D)/$*.export.log | $(ANALYSIS_QUIET) && \
+		echo "$(call flat_db,$*)" > $(@D)/$*.source; \
 	fi
 ANALYSIS_NETLISTS = $(foreach l,$(ANALYSIS_LEVELS),$(ANALYSIS_FLAT)/$(l).spef)
 
-# flat timing in both modes at both corners
+# flat timing in both modes at both corners, with port budgets from both means
+FLAT_SDC_DIR ?= constraints
 flat-timing: $(ANALYSIS_NETLISTS) | $(MACRO_LIBS)
 	@failed=0; \
 	for mode in func shift; do \
 		for corner in slow fast; do \
-			FLAT_STEP=time FLAT_MODE=$$mode FLAT_CORNER=$$corner ANALYSIS_OUT=$(ANALYSIS_FLAT) \
-			PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MACRO_LIBS="$(MACRO_LIBS)" \
-			$(PNR) scripts/flat_timing.tcl 2>&1 | tee $(ANALYSIS_FLAT)/$$mode.$$corner.log | $(ANALYSIS_QUIET) || failed=1; \
+			for reference in flat top; do \
+				FLAT_STEP=time FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REFERENCE=$$reference \
+				FLAT_SDC_DIR=$(FLAT_SDC_DIR) ANALYSIS_OUT=$(ANALYSIS_FLAT) \
+				PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MACRO_LIBS="$(MACRO_LIBS)" \
+				$(PNR) scripts/flat_timing.tcl 2>&1 | tee $(ANALYSIS_FLAT)/$$mode.$$corner.$$reference.log | \
+					$(ANALYSIS_QUIET) || failed=1; \
+			done; \
 		done; \
 	done; \
 	if [ $$failed = 0 ]; then echo "flat timing: pass"; else echo "flat timing: FAIL"; exit 1; fi

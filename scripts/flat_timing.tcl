@@ -39,8 +39,10 @@ if {$::env(FLAT_STEP) eq "export"} {
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set suffix [dict get {slow SS fast FF} $corner]
+set reference $::env(FLAT_REFERENCE)
 set name ${mode}_$suffix
-puts "flat timing: $mode mode at $suffix"
+set label [dict get {flat "the mean over both levels' registers" top "the mean over the top's own registers"} $reference]
+puts "flat timing: $mode mode at $suffix, port budgets from $label"
 
 # read the corner's libraries
 # The cluster is linked from its netlist, so its own timing views stay out of this session.
@@ -104,10 +106,50 @@ if {$partial} {
     exit 1
 }
 
+# stop the clusters' clock for the top's own mean
+# The SDC's port delays count from the register nearest the mean clock arrival of the registers that the
+# clock reaches when it is read. For the top's own mean, the tree inside each cluster is cut at its root
+# while the SDC is read and joined again after, so that the reference is a top register.
+set cluster_roots {}
+if {$reference eq "top"} {
+    foreach instance $instances {
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/clk_core]] {
+            if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+                lappend cluster_roots $pin
+            }
+        }
+    }
+    if {![llength $cluster_roots]} {
+        puts "FAIL: no clock root found inside the clusters"
+        exit 1
+    }
+    set_disable_timing $cluster_roots
+    puts "flat timing: clk_core stopped at [llength $cluster_roots] pins inside the clusters while the SDC is read"
+}
+
 # read the top's constraints behind a built tree
 set ::clock_tree_built 1
-read_sdc [need constraints/mud_top.$mode.sdc]
+set sdc_dir [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : "constraints"}]
+read_sdc [need $sdc_dir/mud_top.$mode.sdc]
 set_propagated_clock [all_clocks]
+set reference_arrival [mean_clock_arrival clk_core]
+set counted 0
+foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+    if {[string match u_cluster* [get_full_name $pin]] && [string is double -strict [get_property $pin arrival_max_rise]]} {
+        incr counted
+    }
+}
+if {$reference eq "top"} {
+    if {$counted} {
+        puts "FAIL: clk_core still reaches $counted cluster registers while the SDC is read"
+        exit 1
+    }
+    unset_disable_timing $cluster_roots
+} elseif {!$counted} {
+    puts "FAIL: clk_core reaches no cluster register while the SDC is read"
+    exit 1
+}
+puts [format "flat timing: port budgets count from %.1f ps, %s" $reference_arrival $label]
 # The cluster's memories have only a typical view too, so they carry the cluster's 10% derate here.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
@@ -134,19 +176,55 @@ foreach level {top cluster} {
         [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
 
-# report the worst paths between registers, and at ports
+# judge every port path
+set failures 0
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+report_checks -path_delay min_max -from $inputs -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $out/flat_${name}_$reference.ports.rpt
+report_checks -path_delay min_max -to $outputs -group_path_count 5 -format full_clock_expanded -digits 1 \
+    >> $out/flat_${name}_$reference.ports.rpt
+foreach side {max min} check {setup hold} {
+    set worst ""
+    foreach path [concat \
+        [find_timing_paths -path_delay $side -from $inputs -group_path_count 1 -sort_by_slack] \
+        [find_timing_paths -path_delay $side -to $outputs -group_path_count 1 -sort_by_slack]] {
+        set slack [get_property $path slack]
+        if {[string is double -strict $slack] && ($worst eq "" || $slack < [lindex $worst 0])} {
+            set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    if {$worst eq ""} {
+        puts "FAIL: $name $check: the timer found no port path"
+        incr failures
+        continue
+    }
+    set failing [llength [find_timing_paths -path_delay $side -from $inputs -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0.0]]
+    incr failing [llength [find_timing_paths -path_delay $side -to $outputs -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0.0]]
+    lassign $worst slack from to
+    set verdict [expr {$slack >= 0 && !$failing ? "pass" : "FAIL"}]
+    puts [format "%s: %s %s at ports against the %s mean: worst %.1f ps from %s to %s, %d failing endpoints" \
+        $verdict $name $check $reference $slack $from $to $failing]
+    if {$verdict ne "pass"} {
+        incr failures
+    }
+}
+
+# end the session of the top's mean
+# Paths between registers do not depend on the port reference, so only the session of the flat mean judges them.
+if {$reference ne "flat"} {
+    exit [expr {$failures > 0}]
+}
+
+# report the worst paths between registers
 report_checks -path_delay max -from $starts -to $ends -group_path_count 20 -format full_clock_expanded -digits 1 \
     > $out/flat_$name.setup.rpt
 report_checks -path_delay min -from $starts -to $ends -group_path_count 20 -format full_clock_expanded -digits 1 \
     > $out/flat_$name.hold.rpt
-report_checks -path_delay min_max -from [all_inputs] -group_path_count 5 -format full_clock_expanded -digits 1 \
-    > $out/flat_$name.ports.rpt
-report_checks -path_delay min_max -to [all_outputs] -group_path_count 5 -format full_clock_expanded -digits 1 \
-    >> $out/flat_$name.ports.rpt
 
-# sort the failing paths by where they start and end
-# Port budgets are judged by each level's own sign-off: in this flat session the SDC's mean clock arrival
-# counts the clusters' registers too, which moves every port's reference, so port paths are listed only.
+# sort the failing paths between registers by where they start and end
 proc place_of {pin} {
     set name [get_full_name $pin]
     if {[string first / $name] < 0} {
@@ -157,20 +235,14 @@ proc place_of {pin} {
     }
     return top
 }
-set failures 0
 foreach side {max min} check {setup hold} {
     set worst {}
     set counts {}
     foreach end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
         set from [place_of [get_property $end startpoint]]
         set to [place_of [get_property $end endpoint]]
-        if {$from eq "port" || $to eq "port"} {
-            set kind port
-        } elseif {$from ne $to} {
-            set kind across
-        } else {
-            set kind within
-        }
+        if {$from eq "port" || $to eq "port"} continue
+        set kind [expr {$from ne $to ? "across" : "within"}]
         set slack [get_property $end slack]
         dict incr counts $kind
         if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
@@ -190,12 +262,11 @@ foreach side {max min} check {setup hold} {
         incr failures
         continue
     }
-    foreach kind {across within port} {
+    foreach kind {across within} {
         if {[dict exists $counts $kind]} {
             lassign [dict get $worst $kind] path_slack from to
             puts [format "  %s %s: %d endpoints fail %s, worst %.1f ps from %s to %s" $name $check \
-                [dict get $counts $kind] \
-                [dict get {across "across levels" within "within a level" port "at ports (not judged here)"} $kind] \
+                [dict get $counts $kind] [dict get {across "across levels" within "within a level"} $kind] \
                 $path_slack $from $to]
         }
     }
