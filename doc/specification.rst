@@ -876,7 +876,8 @@ cluster's own constraints leave 70% of the period outside each port:
 0.7 x 714 = 500 ps outside and 214 ps inside, of which 20 ps go to
 uncertainty. The 500 ps outside carry the top's wire and its register's
 launch or capture. Flat timing across both levels is checked by a project
-script.
+script, which also judges every top port against the mean clock arrival over
+the registers of both levels (see *Verification*, section Flat timing).
 
 Consensus loop
 ~~~~~~~~~~~~~~
@@ -975,6 +976,12 @@ block M1 to M6 and M7 runs north-south. A channel that only routes is at most
 12 um wide and has no rows. A channel that must hold port registers or
 repeaters (the symbols to the east edge, APB, TAP and scan to the west edge)
 has rows with taps and is at least 14 um wide.
+
+The 10.5 um lane between the output buffer's east memories and the east
+clusters only routes and has no rows, as do the 10 um pin channels between
+the buffer's mirrored memories. The lane carries the memories' pins, the
+clusters' pins and the symbols on their way to the east edge. The 19.3 um
+channel between the west clusters and the output buffer keeps its rows.
 
 Inside a cluster the nine tall 256x128 macros stand in a row along one long
 edge, in mirrored pairs whose pin edges face a shared channel. The lane array
