@@ -644,22 +644,54 @@ placement, the PLL keep-out, the supply and signal layers and the scan
 chains, it finds every channel: a gap across which a macro or block edge
 faces another one, or the core edge, and which is narrower than the core in
 that direction. It prints each channel with its width, length, rows and
-placed cells (taps, fill and decap are not counted), and fails when a channel
-over 12 um holds no placed cell or a channel without rows is over 12 um. On
-the final layouts of commit 350de58 it finds 29 channels in the cluster and
-27 at the top, and both levels pass. The widest channel without rows is a
-10 um memory pin channel, and the top's two mid-height channels (19.42 um)
-hold 4,520 and 4,887 cells. The check does not hold a channel with rows to
-the specification's 14 um minimum, which the top does not meet: its two
-10.5 um lanes between the output buffer and the east clusters have rows
-without taps and hold 1,046 and 820 cells.
+placed cells (taps, fill and decap are not counted). It fails when a channel
+over 12 um holds no placed cell, when a channel without rows is over 12 um and
+when a channel with rows is under 14 um. It also fails a row segment without a
+tap cell. The end caps are the kit's tap cell too, so they count as taps,
+because the segments that ``cut_rows`` leaves beside a macro often get no tap
+of the checkerboard.
 
-The check was seen to fail on a copy of the top's ``5_route.def`` in which
-every logic cell of the two mid-height channels was moved into the spine,
-with the rows left in place. You run it by hand from the project's root with
-the environment that ``make check`` gives the top (``make -n -o place check``
-prints it), with ``FLOW_BUILD`` set to the folder of the copy, which also
-holds the top's ``bumps.txt``:
+On the placed top of release 1.0 the check fails the two 10.5 um lanes
+between the output buffer and the east clusters, which then had rows (856
+and 735 cells):
+
+.. code-block:: text
+
+   channel u_out_buffer.g_ram[2].u_ram.u_ram to u_cluster2, 10.50 um wide, 42.00 um long: 156 rows, 856 cells
+   channel u_out_buffer.g_ram[5].u_ram.u_ram to u_cluster2, 10.50 um wide, 42.00 um long: 155 rows, 735 cells
+   FAIL: channels with rows at least 14 um wide (2 narrower: {u_out_buffer.g_ram[2].u_ram.u_ram to u_cluster2, 10.50 um wide, 42.00 um long, 156 rows} {u_out_buffer.g_ram[5].u_ram.u_ram to u_cluster2, 10.50 um wide, 42.00 um long, 155 rows})
+   pass: 1810 row segments, each with a tap (0 without: )
+   floorplan check: 1 failed
+
+Each of the lanes' row segments held an end cap at either end but no tap of
+the checkerboard. The top's floorplan now removes the lanes' 335 row
+segments, so the lanes only route. The die, the clusters, the memories and
+the pin edges are unchanged. On the placed top of commit c033191, built
+with the cluster of release 1.0, both levels pass:
+
+.. code-block:: text
+
+   channel u_out_buffer.g_ram[2].u_ram.u_ram to u_cluster2, 10.50 um wide, 42.00 um long: 0 rows, 0 cells
+   channel u_out_buffer.g_ram[5].u_ram.u_ram to u_cluster2, 10.50 um wide, 42.00 um long: 0 rows, 0 cells
+   pass: channels without rows at most 12 um (widest 10.50 um; 0 wider: )
+   pass: channels with rows at least 14 um wide (0 narrower: )
+   pass: 1475 row segments, each with a tap (0 without: )
+   floorplan check: all passed
+
+The placer puts the cells that the lanes held elsewhere in the spine. The
+top's placed setup slack fell from +56.1 ps (release 1.0) to +26.0 ps, and
+its hold slack from +2.1 to +1.7 ps. That layout was not taken beyond
+placement, so its routed timing is not yet known.
+
+The tap rule was seen to fail on a copy of that placed DEF with the two end
+caps of one row segment removed
+(``FAIL: 1475 row segments, each with a tap (1 without: {274.212-289.440 at y 120.150})``).
+The channel rules were seen to fail on a copy of the top's ``5_route.def`` in
+which every logic cell of the two mid-height channels was moved into the
+spine, with the rows left in place. You run the check by hand from the
+project's root with the environment that ``make check`` gives the top
+(``make -n -o place check`` prints it), with ``FLOW_BUILD`` set to the folder
+of the copy, which also holds the top's ``bumps.txt``:
 
 .. code-block:: sh
 
@@ -677,6 +709,101 @@ With the rows at the height of those channels removed too, the second rule
 fails as well (``FAIL: channels without rows at most 12 um (widest 20.02 um;
 4 wider: ...)``), because the band between the output buffer and the gain
 memory loses its rows with them.
+
+The check does not judge the short row segments that stay in the output
+buffer's pin channels above, between and below its two rows of memories
+(22 segments of 6 um, each with its end caps), because they lie outside the
+gaps between facing memories.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the whole detector flat: the top's final netlist
+with the four cluster instances linked from the cluster's final netlist, each
+level with its own extracted parasitics, in both modes at SS and FF. It reads
+the top's SDC of each mode behind the built tree, so the port budgets are the
+sign-off's. The SDC counts each budget from the register nearest the mean
+clock arrival (early and late averaged) of the registers that the clock
+reaches when it is read. Each mode and corner therefore runs twice, once for
+each reference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reference
+     - Registers in the mean
+     - Who counts from it
+   * - ``flat``
+     - both levels' (8,722 top and 99,796 cluster registers on ``clk_core``)
+     - the chip's clock tree, which balances against every register
+   * - ``top``
+     - the top's own
+     - the top's sign-off
+
+For the ``top`` reference the script cuts ``clk_core`` at the root buffer
+inside each cluster while the SDC is read, and joins it again before timing.
+It fails if a cluster register is still clocked at that point, or, for the
+``flat`` reference, if none is. Every path from an input that is not a clock
+and every path to an output is judged for setup and hold, and any negative
+slack fails. Each session prints its reference arrival and the worst port
+path of each check. The ``flat`` session also judges the paths between
+registers as before, sorted into those across levels and those within one.
+
+``FLAT_BUILD`` names another build folder whose final layouts are timed (it
+is only read, and the netlists and SPEF are written under your own build
+folder), and ``FLAT_SDC_DIR`` another folder of the two top SDC files.
+
+On the layouts of release 1.0 (the closure run of commit a67ab82) the check
+fails. Nine channel-stream inputs miss their budget against the mean over
+both levels, while sign-off, which counts from the top's own mean, passes
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Reference arrival, flat / top
+     - Port setup, flat / top
+     - Port hold, flat / top
+     - Between registers, setup / hold
+   * - func SS
+     - 521.8 / 506.6 ps
+     - **-5.7** / +12.0 ps (``s_axis_chn_tvalid``)
+     - +46.1 / +46.1 ps (``paddr[7]``)
+     - +25.3 / +15.0 ps
+   * - func FF
+     - 342.0 / 323.3 ps
+     - +120.2 / +140.8 ps
+     - +9.7 (``m_axis_sym_tdata[54]``) / +15.6 ps
+     - +231.1 / +6.5 ps
+   * - shift SS
+     - 521.8 / 506.6 ps
+     - +3043.6 / +3005.3 ps
+     - +46.1 / +46.1 ps
+     - +96.5 / +15.0 ps
+   * - shift FF
+     - 342.0 / 323.3 ps
+     - +3510.7 / +3493.8 ps
+     - +9.7 / +15.6 ps
+     - +359.8 / +6.5 ps
+
+.. code-block:: text
+
+   FAIL: func_SS setup at ports against the flat mean: worst -5.7 ps from s_axis_chn_tvalid to u_antenna_dist.chn_port_base[11]$_SDFFE_PP0P_/D, 9 failing endpoints
+   pass: func_SS setup at ports against the top mean: worst 12.0 ps from s_axis_chn_tvalid to u_antenna_dist.chn_port_base[11]$_SDFFE_PP0P_/D, 0 failing endpoints
+   flat timing: FAIL
+
+The two means differ by 15.2 ps at SS, and the failing paths lose 17.7 ps
+between the two references. The miss is listed in ``signoff/pending``, and
+*Margarite-MUD integration notes*, section Port budgets, gives the budget that
+the block meets against that reference.
+
+The port rule was seen to fail on a copy of the func SDC with the channel
+stream's input budget raised from 355 to 380 ps (``FLAT_SDC_DIR`` on the copy,
+the same layouts), against the top's own mean:
+``FAIL: func_SS setup at ports against the top mean: worst -13.0 ps from
+s_axis_chn_tvalid to u_antenna_dist.chn_port_base[11]$_SDFFE_PP0P_/D, 23
+failing endpoints``.
 
 Running the bench
 -----------------
