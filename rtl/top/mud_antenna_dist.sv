@@ -3,6 +3,7 @@ module mud_antenna_dist (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  port_reset_n,
+  input  logic                  scan_en,
 
   input  logic                  hold_samples,
   input  logic                  hold_channel,
@@ -105,6 +106,7 @@ module mud_antenna_dist (
   ) u_smp_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (smp_in_valid),
     .push_data (smp_in_beat),
     .pop       (smp_pop),
@@ -135,10 +137,17 @@ module mud_antenna_dist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (smp_pop) begin
-      smp_data <= smp_fifo_head[191:0];
-    end
+  logic smp_data_clk;
+
+  mud_clock_gate u_smp_data_gate (
+    .clk     (clk),
+    .en      (smp_pop || !rst_n),
+    .test_en (scan_en),
+    .gclk    (smp_data_clk)
+  );
+
+  always_ff @(posedge smp_data_clk) begin
+    smp_data <= smp_fifo_head[191:0];
   end
 
   // Free a buffer entry at the end of the frame that issued it.
@@ -271,8 +280,6 @@ module mud_antenna_dist (
       header_valid <= 1'b0;
       chn_last_err <= 1'b0;
       chn_index_err <= 1'b0;
-      expected_bundle <= 6'd0;
-      expected_base <= 12'd0;
     end else begin
       chn_valid <= 4'b0000;
       chn_header <= 1'b0;
@@ -286,13 +293,6 @@ module mud_antenna_dist (
           chn_header <= 1'b1;
           header_valid <= 1'b1;
           chn_index_err <= chn_in_data[37:32] != expected_bundle;
-          if (last_bundle) begin
-            expected_bundle <= 6'd0;
-            expected_base <= 12'd0;
-          end else begin
-            expected_bundle <= expected_bundle + 1'b1;
-            expected_base <= expected_base + 12'd48;
-          end
         end else begin
           chn_valid[coefficient[3:2]] <= 1'b1;
         end
@@ -300,23 +300,51 @@ module mud_antenna_dist (
     end
   end
 
-  // label the beat
-  always_ff @(posedge clk) begin
-    if (chn_in_valid) begin
-      chn_data <= chn_in_data;
-      chn_layer <= coefficient[6:4];
-      chn_quarter <= coefficient[1:0];
-      if (chn_in_header) begin
-        chn_slot <= free_slot;
-        bundle_slot <= free_slot;
-        cfg_rho <= rho;
-        cfg_gamma <= gamma;
-        header_slot <= free_slot;
-        header_noise <= chn_in_data[31:0];
-        header_rho <= rho;
-      end else begin
-        chn_slot <= bundle_slot;
-      end
+  // Label the beat
+  logic beat_clk;
+  logic header_clk;
+
+  mud_clock_gate u_beat_gate (
+    .clk     (clk),
+    .en      (chn_in_valid || !rst_n),
+    .test_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    chn_data <= chn_in_data;
+    chn_layer <= coefficient[6:4];
+    chn_quarter <= coefficient[1:0];
+    chn_slot <= chn_in_header ? free_slot : bundle_slot;
+  end
+
+  // Take the header's fields and advance the expected bundle
+  mud_clock_gate u_header_gate (
+    .clk     (clk),
+    .en      ((chn_in_valid && chn_in_header) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    bundle_slot <= free_slot;
+    cfg_rho <= rho;
+    cfg_gamma <= gamma;
+    header_slot <= free_slot;
+    header_noise <= chn_in_data[31:0];
+    header_rho <= rho;
+  end
+
+  always_ff @(posedge header_clk) begin
+    if (!rst_n) begin
+      expected_bundle <= 6'd0;
+      expected_base <= 12'd0;
+    end else if (last_bundle) begin
+      expected_bundle <= 6'd0;
+      expected_base <= 12'd0;
+    end else begin
+      expected_bundle <= expected_bundle + 1'b1;
+      expected_base <= expected_base + 12'd48;
     end
   end
 

@@ -5,6 +5,7 @@ module mud_beat_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
@@ -36,11 +37,23 @@ module mud_beat_fifo #(
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(push && !pop && (count == ($clog2(DEPTH+1))'(DEPTH))));
 `endif
 
-  // store beats
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // Store beats, with a clock gate on each entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    mud_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((push && (write_pointer == POINTER'(entry))) || !rst_n),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= push_data;
     end
+
+    assign entries[entry] = stored;
   end
 
   // advance pointers

@@ -2,6 +2,7 @@
 module mud_fusion (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]            cns_o_valid,
@@ -48,11 +49,19 @@ module mud_fusion (
   logic [5:0]             slot;
   logic [15:0]            scale;
 
-  // record the slot of each tag at issue
-  always_ff @(posedge clk) begin
-    if (seq_issue) begin
-      tag_slot[seq_tag] <= seq_slot;
-    end
+  // Record the slot of each tag at issue. One gate serves the whole table,
+  // since its entries are narrow.
+  logic issue_clk;
+
+  mud_clock_gate u_issue_gate (
+    .clk     (clk),
+    .en      (seq_issue || !rst_n),
+    .test_en (scan_en),
+    .gclk    (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    tag_slot[seq_tag] <= seq_slot;
   end
 
   // move labels along

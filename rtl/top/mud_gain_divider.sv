@@ -2,6 +2,7 @@
 module mud_gain_divider (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [45:0] numerator,
   input  logic [45:0] other,
@@ -50,27 +51,45 @@ module mud_gain_divider (
     end
   end
 
-  // form the divisor and the first remainder
-  always_ff @(posedge clk) begin
+  // Form the divisor at the start
+  logic start_clk;
+  logic step_clk;
+
+  mud_clock_gate u_start_gate (
+    .clk     (clk),
+    .en      (start || !rst_n),
+    .test_en (scan_en),
+    .gclk    (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    divisor <= {1'b0, numerator} + {1'b0, other};
+    low_bit <= numerator[0];
+    saturate_zero <= zero_saturates;
+  end
+
+  // Step the remainder and collect quotient bits
+  mud_clock_gate u_step_gate (
+    .clk     (clk),
+    .en      (start || busy || !rst_n),
+    .test_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
-      divisor <= {1'b0, numerator} + {1'b0, other};
       remainder <= {2'b00, numerator[45:1]};
-      low_bit <= numerator[0];
-      saturate_zero <= zero_saturates;
-    end else if (busy) begin
-      if (fits) begin
-        remainder <= difference;
-      end else begin
-        remainder <= shifted[46:0];
-      end
+    end else if (fits) begin
+      remainder <= difference;
+    end else begin
+      remainder <= shifted[46:0];
     end
   end
 
-  // collect quotient bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (start) begin
       bits <= 17'd0;
-    end else if (busy) begin
+    end else begin
       bits <= {bits[15:0], fits};
     end
   end

@@ -2,6 +2,7 @@
 module mud_gain_unit (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  header_valid,
   input  logic [5:0]            header_slot,
@@ -71,13 +72,20 @@ module mud_gain_unit (
     end
   end
 
-  // form 4 rho in units of 2^-16
-  always_ff @(posedge clk) begin
-    if (header_valid) begin
-      header_job_slot <= header_slot;
-      header_job_noise <= header_noise;
-      header_job_rho <= 46'({header_rho[11:0], 2'b00}) << header_rho[16:12];
-    end
+  // Take the header, with 4 rho in units of 2^-16
+  logic header_clk;
+
+  mud_clock_gate u_header_gate (
+    .clk     (clk),
+    .en      (header_valid || !rst_n),
+    .test_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_job_slot <= header_slot;
+    header_job_noise <= header_noise;
+    header_job_rho <= 46'({header_rho[11:0], 2'b00}) << header_rho[16:12];
   end
 
   // Diagonal queues, one per cluster
@@ -94,6 +102,7 @@ module mud_gain_unit (
     ) u_dia_fifo (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .push      (dia_valid[c]),
       .push_data ({dia_slot[c], dia_layer[c], dia_data[c]}),
       .pop       (dia_pop),
@@ -138,17 +147,51 @@ module mud_gain_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dia_pop) begin
-      pair_low <= {1'b0, dia_head[0][31:0]} + {1'b0, dia_head[1][31:0]};
-      pair_high <= {1'b0, dia_head[2][31:0]} + {1'b0, dia_head[3][31:0]};
-      pair_layer <= dia_head[0][34:32];
-      pair_slot <= dia_head[0][40:35];
+  logic pair_clk;
+  logic slot_clk;
+
+  mud_clock_gate u_pair_gate (
+    .clk     (clk),
+    .en      (dia_pop || !rst_n),
+    .test_en (scan_en),
+    .gclk    (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_low <= {1'b0, dia_head[0][31:0]} + {1'b0, dia_head[1][31:0]};
+    pair_high <= {1'b0, dia_head[2][31:0]} + {1'b0, dia_head[3][31:0]};
+    pair_layer <= dia_head[0][34:32];
+    pair_slot <= dia_head[0][40:35];
+  end
+
+  // Keep each layer's diagonal sum behind its own gate
+  for (genvar u = 0; u < 8; u++) begin : g_diagonal
+    logic        diagonal_clk;
+    logic [33:0] stored;
+
+    mud_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((pair_valid && (pair_layer == 3'(u))) || !rst_n),
+      .test_en (scan_en),
+      .gclk    (diagonal_clk)
+    );
+
+    always_ff @(posedge diagonal_clk) begin
+      stored <= {1'b0, pair_low} + {1'b0, pair_high};
     end
-    if (pair_valid) begin
-      diagonal[pair_layer] <= {1'b0, pair_low} + {1'b0, pair_high};
-      gain_slot <= pair_slot;
-    end
+
+    assign diagonal[u] = stored;
+  end
+
+  mud_clock_gate u_slot_gate (
+    .clk     (clk),
+    .en      (pair_valid || !rst_n),
+    .test_en (scan_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    gain_slot <= pair_slot;
   end
 
   // Divider sequence
@@ -232,24 +275,33 @@ module mud_gain_unit (
     end
   end
 
-  // set up the divider operands
-  always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      if (header_pending) begin
-        divide_numerator <= header_job_rho;
-        divide_other <= {6'd0, header_job_noise, 8'd0};
-        divide_saturates <= 1'b1;
-      end else begin
-        divide_numerator <= {12'd0, diagonal[layer]};
-        divide_other <= {14'd0, gain_noise};
-        divide_saturates <= 1'b0;
-      end
+  // Set up the divider operands in the cycle that starts a division, because
+  // the divider reads them only with its start.
+  logic operand_clk;
+
+  mud_clock_gate u_operand_gate (
+    .clk     (clk),
+    .en      (((state == IDLE) && (header_pending || (gain_active && noise_loaded))) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (header_pending) begin
+      divide_numerator <= header_job_rho;
+      divide_other <= {6'd0, header_job_noise, 8'd0};
+      divide_saturates <= 1'b1;
+    end else begin
+      divide_numerator <= {12'd0, diagonal[layer]};
+      divide_other <= {14'd0, gain_noise};
+      divide_saturates <= 1'b0;
     end
   end
 
   mud_gain_divider u_divider (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (divide_start),
     .numerator      (divide_numerator),
     .other          (divide_other),
@@ -259,25 +311,58 @@ module mud_gain_unit (
     .quotient       (divide_quotient)
   );
 
-  // keep results
-  always_ff @(posedge clk) begin
+  // Keep the scale. One gate serves the whole table, since its entries are
+  // narrow and a gate per entry would draw more clock power than it saves.
+  logic scale_clk;
+  logic done_clk;
+
+  mud_clock_gate u_scale_gate (
+    .clk     (clk),
+    .en      (((state == SCALE_DIVIDE) && divide_done) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
     if (!rst_n) begin
       scale_table <= '0;
-    end else if ((state == SCALE_DIVIDE) && divide_done) begin
+    end else begin
       scale_table[header_job_slot] <= divide_quotient;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((state == SCALE_DIVIDE) && divide_done) begin
-      header_scale <= divide_quotient;
+  always_ff @(posedge scale_clk) begin
+    header_scale <= divide_quotient;
+  end
+
+  // keep each layer's gain
+  for (genvar u = 0; u < 8; u++) begin : g_gain
+    logic        gain_clk;
+    logic [15:0] stored;
+
+    mud_clock_gate u_gate (
+      .clk     (clk),
+      .en      (((state == GAIN_DIVIDE) && divide_done && (layer == 3'(u))) || !rst_n),
+      .test_en (scan_en),
+      .gclk    (gain_clk)
+    );
+
+    always_ff @(posedge gain_clk) begin
+      stored <= divide_quotient;
     end
-    if ((state == GAIN_DIVIDE) && divide_done) begin
-      gains[layer] <= divide_quotient;
-    end
-    if (state == ROW_WRITE) begin
-      gain_done_slot <= gain_slot;
-    end
+
+    assign gains[u] = stored;
+  end
+
+  mud_clock_gate u_done_gate (
+    .clk     (clk),
+    .en      ((state == ROW_WRITE) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    gain_done_slot <= gain_slot;
   end
 
   // Gain memory
@@ -327,8 +412,18 @@ module mud_gain_unit (
     .bist_wdata (bist_wdata)
   );
 
-  // register the read data
-  always_ff @(posedge clk) begin
+  // Register the read data in the cycle after a read by either reader, the
+  // unit itself (ROW_WAIT with one wait left) or the output buffer (grant_delay[0]).
+  logic row_clk;
+
+  mud_clock_gate u_row_gate (
+    .clk     (clk),
+    .en      (((state == ROW_WAIT) && (read_wait == 2'd1)) || grant_delay[0] || !rst_n),
+    .test_en (scan_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     row_data <= memory_rdata[175:0];
   end
 
@@ -344,11 +439,18 @@ module mud_gain_unit (
   assign gain_row = row_data[143:16];
 
   // take the noise variance and scale back for the gains
-  always_ff @(posedge clk) begin
-    if ((state == ROW_WAIT) && (read_wait == 2'd0)) begin
-      gain_noise <= row_data[175:144];
-      gain_scale <= row_data[15:0];
-    end
+  logic noise_clk;
+
+  mud_clock_gate u_noise_gate (
+    .clk     (clk),
+    .en      (((state == ROW_WAIT) && (read_wait == 2'd0)) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (noise_clk)
+  );
+
+  always_ff @(posedge noise_clk) begin
+    gain_noise <= row_data[175:144];
+    gain_scale <= row_data[15:0];
   end
 
   assign idle = (state == IDLE) && !header_pending && !gain_active && (pops == 4'd0) && !divide_busy

@@ -4,6 +4,7 @@ module mud_issue_ctrl #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic [11:0]     slot_subcarriers,
   input  logic [3:0]      slot_symbols,
@@ -52,11 +53,19 @@ module mud_issue_ctrl #(
   logic [6:0]  ring_loaded;
   logic [5:0]  ring_index;
 
-  // record each header's slot in arrival order
-  always_ff @(posedge clk) begin
-    if (header_valid) begin
-      slot_ring[ring_written[5:0]] <= header_slot;
-    end
+  // Record each header's slot in arrival order. One gate serves the whole
+  // ring, since its entries are narrow.
+  logic ring_clk;
+
+  mud_clock_gate u_ring_gate (
+    .clk     (clk),
+    .en      (header_valid || !rst_n),
+    .test_en (scan_en),
+    .gclk    (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    slot_ring[ring_written[5:0]] <= header_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -71,8 +80,16 @@ module mud_issue_ctrl #(
 
   logic [3:0][63:0] inverse_ready;
   logic [63:0]      gain_ready;
+  logic             ready_clk;
 
-  always_ff @(posedge clk) begin
+  mud_clock_gate u_ready_gate (
+    .clk     (clk),
+    .en      (header_valid || (inverse_done != 4'd0) || gain_done || !rst_n),
+    .test_en (scan_en),
+    .gclk    (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk) begin
     if (!rst_n) begin
       inverse_ready <= '0;
       gain_ready <= '0;
@@ -168,9 +185,6 @@ module mud_issue_ctrl #(
       frame_cycle <= '0;
       seq_frame <= 1'b0;
       seq_issue <= 1'b0;
-      seq_tag <= 6'd0;
-      seq_slot <= 6'd0;
-      tag <= 6'd0;
     end else begin
       seq_frame <= start_issue || start_empty;
       seq_issue <= start_issue;
@@ -182,11 +196,6 @@ module mud_issue_ctrl #(
         frame_cycle <= '0;
       end else if (running) begin
         frame_cycle <= frame_cycle + 1'b1;
-      end
-      if (start_issue) begin
-        seq_tag <= tag;
-        seq_slot <= candidate_slot;
-        tag <= tag + 1'b1;
       end
     end
   end
@@ -204,9 +213,40 @@ module mud_issue_ctrl #(
 
   assign idle = !running && (in_flight == 7'd0);
 
-  // Advance the subcarrier position
-
+  // Wait for the lookup of the next position after an issue
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 2'd0;
+    end else if (start_issue) begin
+      settle <= 2'(LOOKUP_CYCLES - 1);
+    end else if (settle != 2'd0) begin
+      settle <= settle - 1'b1;
+    end
+  end
+
+  // Label the issue and advance the subcarrier position
+  logic position_clk;
+
+  mud_clock_gate u_position_gate (
+    .clk     (clk),
+    .en      (start_issue || !rst_n),
+    .test_en (scan_en),
+    .gclk    (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    if (!rst_n) begin
+      seq_tag <= 6'd0;
+      seq_slot <= 6'd0;
+      tag <= 6'd0;
+    end else begin
+      seq_tag <= tag;
+      seq_slot <= candidate_slot;
+      tag <= tag + 1'b1;
+    end
+  end
+
+  always_ff @(posedge position_clk) begin
     if (!rst_n) begin
       symbol <= 4'd0;
       subcarrier <= 12'd0;
@@ -214,35 +254,25 @@ module mud_issue_ctrl #(
       bundle_base <= 12'd0;
       offset <= 6'd0;
       ring_base <= 7'd0;
-      settle <= 2'd0;
-    end else begin
-      if (start_issue) begin
-        settle <= 2'(LOOKUP_CYCLES - 1);
-      end else if (settle != 2'd0) begin
-        settle <= settle - 1'b1;
+    end else if (subcarrier_last) begin
+      subcarrier <= 12'd0;
+      bundle <= 6'd0;
+      bundle_base <= 12'd0;
+      offset <= 6'd0;
+      if (symbol_last) begin
+        symbol <= 4'd0;
+        ring_base <= ring_base + {1'b0, bundle} + 1'b1;
+      end else begin
+        symbol <= symbol + 1'b1;
       end
-      if (start_issue) begin
-        if (subcarrier_last) begin
-          subcarrier <= 12'd0;
-          bundle <= 6'd0;
-          bundle_base <= 12'd0;
-          offset <= 6'd0;
-          if (symbol_last) begin
-            symbol <= 4'd0;
-            ring_base <= ring_base + {1'b0, bundle} + 1'b1;
-          end else begin
-            symbol <= symbol + 1'b1;
-          end
-        end else begin
-          subcarrier <= subcarrier + 1'b1;
-          if (offset == 6'd47) begin
-            offset <= 6'd0;
-            bundle <= bundle + 1'b1;
-            bundle_base <= bundle_base + 12'd48;
-          end else begin
-            offset <= offset + 1'b1;
-          end
-        end
+    end else begin
+      subcarrier <= subcarrier + 1'b1;
+      if (offset == 6'd47) begin
+        offset <= 6'd0;
+        bundle <= bundle + 1'b1;
+        bundle_base <= bundle_base + 12'd48;
+      end else begin
+        offset <= offset + 1'b1;
       end
     end
   end
@@ -263,15 +293,22 @@ module mud_issue_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_issue && (offset == 6'd0)) begin
-      region_symbol <= symbol;
-      region_bundle <= bundle;
-      region_slot <= candidate_slot;
-      region_half <= bundle_half;
-      region_symbol_last <= bundle_last;
-      region_slot_last <= symbol_last;
-    end
+  logic region_clk;
+
+  mud_clock_gate u_region_gate (
+    .clk     (clk),
+    .en      ((start_issue && (offset == 6'd0)) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (region_clk)
+  );
+
+  always_ff @(posedge region_clk) begin
+    region_symbol <= symbol;
+    region_bundle <= bundle;
+    region_slot <= candidate_slot;
+    region_half <= bundle_half;
+    region_symbol_last <= bundle_last;
+    region_slot_last <= symbol_last;
   end
 
 endmodule

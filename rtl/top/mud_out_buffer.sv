@@ -5,6 +5,7 @@ module mud_out_buffer #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 port_reset_n,
+  input  logic                 scan_en,
 
   input  logic                 region_valid,
   input  logic [3:0]           region_symbol,
@@ -59,15 +60,37 @@ module mud_out_buffer #(
   logic [INDEX-1:0]   push_region;
   logic [INDEX:0]     regions_held;
 
-  always_ff @(posedge clk) begin
-    if (region_valid) begin
-      descriptor_symbol[push_region] <= region_symbol;
-      descriptor_bundle[push_region] <= region_bundle;
-      descriptor_slot[push_region] <= region_slot;
-      descriptor_half[push_region] <= region_half;
-      descriptor_symbol_last[push_region] <= region_symbol_last;
-      descriptor_slot_last[push_region] <= region_slot_last;
+  for (genvar r = 0; r < REGIONS; r++) begin : g_descriptor
+    logic       descriptor_clk;
+    logic [3:0] stored_symbol;
+    logic [5:0] stored_bundle;
+    logic [5:0] stored_slot;
+    logic       stored_half;
+    logic       stored_symbol_last;
+    logic       stored_slot_last;
+
+    mud_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((region_valid && (push_region == INDEX'(r))) || !rst_n),
+      .test_en (scan_en),
+      .gclk    (descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      stored_symbol <= region_symbol;
+      stored_bundle <= region_bundle;
+      stored_slot <= region_slot;
+      stored_half <= region_half;
+      stored_symbol_last <= region_symbol_last;
+      stored_slot_last <= region_slot_last;
     end
+
+    assign descriptor_symbol[r] = stored_symbol;
+    assign descriptor_bundle[r] = stored_bundle;
+    assign descriptor_slot[r] = stored_slot;
+    assign descriptor_half[r] = stored_half;
+    assign descriptor_symbol_last[r] = stored_symbol_last;
+    assign descriptor_slot_last[r] = stored_slot_last;
   end
 
   always_ff @(posedge clk) begin
@@ -101,12 +124,22 @@ module mud_out_buffer #(
   logic [8:0]         write_row;
   logic               fill_end;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (vector_valid && (vector_pair == 2'(p))) begin
-        row_buffer[p] <= vector_data;
-      end
+  for (genvar p = 0; p < 4; p++) begin : g_pair
+    logic        pair_clk;
+    logic [47:0] stored;
+
+    mud_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((vector_valid && (vector_pair == 2'(p))) || !rst_n),
+      .test_en (scan_en),
+      .gclk    (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      stored <= vector_data;
     end
+
+    assign row_buffer[p] = stored;
   end
 
   // Select the region being filled and the region being sent with a compare
@@ -293,10 +326,17 @@ module mud_out_buffer #(
   end
 
   // keep the bundle's gains
-  always_ff @(posedge clk) begin
-    if ((read_state == GAIN_WAIT) && gain_row_valid) begin
-      gains <= gain_row;
-    end
+  logic gains_clk;
+
+  mud_clock_gate u_gains_gate (
+    .clk     (clk),
+    .en      (((read_state == GAIN_WAIT) && gain_row_valid) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (gains_clk)
+  );
+
+  always_ff @(posedge gains_clk) begin
+    gains <= gain_row;
   end
 
   // Buffer memories, two halves of three
@@ -353,15 +393,38 @@ module mud_out_buffer #(
     read_index_1 <= row_index;
     read_half_1 <= read_row[8];
     read_index_2 <= read_index_1;
-    if (read_valid[0]) begin
-      read_data <= read_half_1 ? {memory_rdata[5], memory_rdata[4], memory_rdata[3]}
-                               : {memory_rdata[2], memory_rdata[1], memory_rdata[0]};
+  end
+
+  logic read_clk;
+
+  mud_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_valid[0] || !rst_n),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= read_half_1 ? {memory_rdata[5], memory_rdata[4], memory_rdata[3]}
+                             : {memory_rdata[2], memory_rdata[1], memory_rdata[0]};
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_symbol
+    logic        symbol_clk;
+    logic [23:0] stored;
+
+    mud_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((read_valid[1] && (read_index_2 == 3'(i))) || !rst_n),
+      .test_en (scan_en),
+      .gclk    (symbol_clk)
+    );
+
+    always_ff @(posedge symbol_clk) begin
+      stored <= read_data[24 * layer +: 24];
     end
-    for (int i = 0; i < 8; i++) begin
-      if (read_valid[1] && (read_index_2 == 3'(i))) begin
-        beat_symbols[i] <= read_data[24 * layer +: 24];
-      end
-    end
+
+    assign beat_symbols[i] = stored;
   end
 
   assign beat_complete = read_valid[1] && (read_index_2 == 3'd7);
@@ -397,15 +460,22 @@ module mud_out_buffer #(
 
   assign sym_accepted = sym_valid_last && !sym_valid;
 
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      m_axis_sym_tdata <= {32'd0, send_symbol, send_bundle, group, layer, gains[layer], beat_symbols};
-      m_axis_sym_tlast <= last_group && (layer == 3'd7) && send_symbol_last;
-      out_region_last <= last_group && (layer == 3'd7);
-      out_slot_release <= send_slot_last;
-      out_slot_sent <= send_slot_last && send_symbol_last;
-      out_slot <= send_slot;
-    end
+  logic output_clk;
+
+  mud_clock_gate u_output_gate (
+    .clk     (clk),
+    .en      (output_load || !rst_n),
+    .test_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    m_axis_sym_tdata <= {32'd0, send_symbol, send_bundle, group, layer, gains[layer], beat_symbols};
+    m_axis_sym_tlast <= last_group && (layer == 3'd7) && send_symbol_last;
+    out_region_last <= last_group && (layer == 3'd7);
+    out_slot_release <= send_slot_last;
+    out_slot_sent <= send_slot_last && send_symbol_last;
+    out_slot <= send_slot;
   end
 
   // Release the region, and the slot after its last use, once the last beat is taken.

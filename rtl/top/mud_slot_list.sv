@@ -2,6 +2,7 @@
 module mud_slot_list (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       allocate,
   input  logic [5:0] allocate_slot,
   input  logic       release_valid,
@@ -26,7 +27,16 @@ module mud_slot_list (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic map_clk;
+
+  mud_clock_gate u_map_gate (
+    .clk     (clk),
+    .en      (allocate || release_valid || !rst_n),
+    .test_en (scan_en),
+    .gclk    (map_clk)
+  );
+
+  always_ff @(posedge map_clk) begin
     if (!rst_n) begin
       free_map <= '1;
       free_count <= 7'd64;

@@ -517,6 +517,7 @@ module mud_top (
     .clk               (clk),
     .rst_n             (rst_n),
     .port_reset_n      (core_reset_n),
+    .scan_en           (scan_en),
     .hold_samples      (!det_en || mbist_hold),
     .hold_channel      (!det_en || mbist_hold),
     .hold_slot_start   (mbist_pending),
@@ -559,6 +560,7 @@ module mud_top (
   mud_slot_list u_slot_list (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .allocate       (header_valid),
     .allocate_slot  (header_slot),
     .release_valid  (slot_release),
@@ -573,6 +575,7 @@ module mud_top (
   ) u_issue_ctrl (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .slot_subcarriers   (slot_subcarriers),
     .slot_symbols       (slot_symbols),
     .hold_issue         (mbist_hold),
@@ -602,6 +605,7 @@ module mud_top (
   mud_fusion u_fusion (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .cns_o_valid  (cns_o_valid),
     .cns_o_tag    (cns_o_tag),
     .cns_o_solve  (cns_o_solve),
@@ -625,6 +629,7 @@ module mud_top (
   mud_gain_unit u_gain_unit (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .header_valid    (header_valid),
     .header_slot     (header_slot),
     .header_noise    (header_noise),
@@ -656,6 +661,7 @@ module mud_top (
     .clk                (clk),
     .rst_n              (rst_n),
     .port_reset_n       (core_reset_n),
+    .scan_en            (scan_en),
     .region_valid       (region_valid),
     .region_symbol      (region_symbol),
     .region_bundle      (region_bundle),
