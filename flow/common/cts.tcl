@@ -13,11 +13,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# balance against the hardened blocks
-if {[info exists balance_script]} {
-    source $balance_script
-}
-
 # restitch the scan chains by clock leaf
 # The chains were stitched by location before the tree existed, and hops between leaves would need hold
 # buffers.

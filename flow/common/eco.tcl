@@ -142,7 +142,8 @@ lassign [report_violations "after the threshold swaps"] setup hold slews caps fa
 # the nets they touch lose their wires. Limit and hold repair take no SLVT, to keep the share. A round
 # that leaves violations is followed by another, on the new extraction.
 set round 0
-while {($setup < 0 || $hold < 0 || $slews || $caps || $fanouts) && $round < $eco_rounds} {
+set balance_pending [info exists balance_script]
+while {($balance_pending || $setup < 0 || $hold < 0 || $slews || $caps || $fanouts) && $round < $eco_rounds} {
     incr round
     set routed [dict create]
     foreach inst [$block getInsts] {
@@ -151,6 +152,14 @@ while {($setup < 0 || $hold < 0 || $slews || $caps || $fanouts) && $round < $eco
 
     remove_fillers
     global_route -start_incremental
+
+    # balance the level's registers against the blocks' on the extracted wires
+    # The estimates of placement and global routing put the top's deep tree too late by some 40 ps and
+    # the short way to the clusters by some 20, so the balance waits for the extraction.
+    if {$balance_pending} {
+        source $balance_script
+        set balance_pending 0
+    }
 
     # repair the limits first, on the test ports' trees too
     set barred [get_lib_cells -quiet -filter "dont_use == 1" */*_ASAP7_75t_SL]

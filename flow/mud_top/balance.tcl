@@ -1,9 +1,10 @@
 # Top registers against the clusters' registers
 
 # The chip's clock tree is balanced against every register of the detector, and the clusters' registers
-# sit behind their own trees. So that the top's mean clock arrival meets theirs, each branch that parts
-# from the way to a cluster's clock pin and leads only to top registers gets one buffer where it parts.
-# A cluster's insertion delay is the mean that its views give at the slow corner.
+# sit behind their own trees. So that the top's mean clock arrival meets theirs, the earlier side gets one
+# buffer: each branch that parts from the way to a cluster's clock pin and leads only to top registers,
+# where it parts, or each cluster's clock pin. A cluster's insertion delay is the mean that its views give
+# at the slow corner, and the means are taken on the extracted wires of the routed level.
 set block [ord::get_db_block]
 set balance_clock clk_core
 
@@ -66,7 +67,14 @@ if {$cluster_mean - $top_mean > $balance_min_ps} {
         insert_buffer -load_pins $branch -buffer_cell $balance_buffer -buffer_name clkbuf_balance -net_name clk_balance
         incr added
     }
-    estimate_parasitics -placement
-    lassign [mean_arrivals $block $balance_clock $insertion] top_mean cluster_mean
-    puts [format "balance: %d branch buffers; top registers %.1f ps, cluster registers %.1f ps" $added $top_mean $cluster_mean]
+    puts "balance: $added branch buffers for the top registers"
+} elseif {$top_mean - $cluster_mean > $balance_min_ps} {
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "mud_cluster"} continue
+        insert_buffer -load_pins [get_pins [$inst getName]/$balance_clock] -buffer_cell $balance_buffer \
+            -buffer_name clkbuf_balance -net_name clk_balance
+        incr added
+    }
+    puts "balance: $added cluster clock buffers"
 }
