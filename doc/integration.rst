@@ -395,8 +395,9 @@ shift mode.
 
 The reset that the logic sees comes from two scan flip-flops after each reset
 synchronizer, so the tester controls it through the chains. Hold all three
-reset ports high in shift and capture. ``test_mode`` holds every clock gate
-open and must stay high through shift and capture.
+reset ports high in shift and capture. ``scan_en`` holds every clock gate
+open in shift, and in capture each gate follows its enable. ``test_mode`` must
+stay high through shift and capture.
 
 .. list-table:: Chains of the final netlists
    :header-rows: 1
@@ -436,8 +437,13 @@ These are known and stay open. Each is stated where the project documents it.
 * ``tdo`` is launched on the rising edge of ``tck`` (see TDO timing). The
   netlist simulations run without delays, so they show the edge but not the
   time, which rests on sign-off timing.
-* The top level has no clock gates, and its 8,842 flip-flops are clocked
-  directly. Clock gates are in the clusters only.
+* The top's clock gates put most of its flip-flops one gate and one buffer
+  deeper in the clock tree than the port registers and the fusion node. In
+  the first layout with them the flow's hold repair placed about 7,500 buffers
+  at the top against about 2,900 before, most on scan-in pins and on the
+  antenna distribution's inputs, and the channel-stream input ports kept
+  +2.5 ps of setup in the flow's own timing (*Runs*, section *Clock gating at
+  the top*).
 * The ten flip-flops listed under Scan are off the chains.
 * Two channels of 10.5 um between the output buffer and the east clusters hold
   rows with cells but no tap cells, while the specification asks 14 um for a

@@ -449,6 +449,211 @@ Clock gates are wrapped ICGs (``mud_clock_gate``) whose test enable is
 ``scan_en``. A clock gate must be enabled while its domain is in reset, so that
 the synchronous reset reaches the flip-flops behind it.
 
+Clock gates at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+A register bank of the top that loads in fewer than half the cycles of a
+full-rate frame (20 ``clk_core`` cycles at 16 lanes) sits behind a clock gate.
+Its enable is the bank's load condition over every reader of the bank, so the
+gain unit's memory read register loads after a read by the unit itself or by
+the output buffer. An enable is formed from registers through a few gates and
+never from a port or a crossing, because the gate's clock pin lies upstream of
+the bank and its enable path loses that branch's insertion delay. A queue or a
+register set with wide entries has a gate on each entry. A table of narrow
+entries has one gate and keeps its write decode, because 64 gates would draw
+more clock power than the rows that they stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bank
+     - Flip-flops
+     - Loads on
+     - Clock gates
+   * - Antenna distribution
+     - sample port register
+     - 193
+     - every cycle
+     - none
+   * - 
+     - channel port register
+     - 137
+     - every cycle
+     - none
+   * - 
+     - sample buffer, 4 entries
+     - 772
+     - a push into the entry
+     - one an entry
+   * - 
+     - sample bus to the clusters (``smp_data``)
+     - 192
+     - a beat sent to a cluster
+     - one
+   * - 
+     - channel beat to the clusters
+     - 139
+     - a channel beat
+     - one
+   * - 
+     - header fields and expected bundle
+     - 104
+     - a header beat
+     - one
+   * - Issue control
+     - bundle-to-slot ring
+     - 384
+     - a header
+     - one for the ring
+   * - 
+     - slot readiness
+     - 320
+     - a header, an inverse done or a bundle's gains done
+     - one
+   * - 
+     - subcarrier position and issue labels
+     - 65
+     - an issue
+     - one
+   * - 
+     - region descriptor
+     - 19
+     - the first issue of a bundle
+     - one
+   * - Slot free list
+     - free map and count
+     - 71
+     - a header or a slot release
+     - one
+   * - Fusion node
+     - slot of each tag
+     - 384
+     - an issue
+     - one for the table
+   * - 
+     - sum, scale and round pipeline
+     - 1,066
+     - cluster results in 12 of the 20 cycles
+     - none
+   * - Gain unit
+     - diagonal queues, 4 x 8 entries
+     - 1,096
+     - a push into the entry
+     - one an entry
+   * - 
+     - header job
+     - 84
+     - a header
+     - one
+   * - 
+     - pair sums
+     - 75
+     - a queue pop
+     - one
+   * - 
+     - diagonal sums, 8 layers
+     - 272
+     - the pair of the layer
+     - one a layer
+   * - 
+     - job slot
+     - 6
+     - a pair
+     - one
+   * - 
+     - divider operands
+     - 93
+     - the start of a division
+     - one
+   * - 
+     - divisor
+     - 49
+     - the start of a division
+     - one
+   * - 
+     - remainder and quotient bits
+     - 64
+     - the start or a step of a division
+     - one
+   * - 
+     - scale table and the job's scale
+     - 1,040
+     - a bundle scale
+     - one for the table
+   * - 
+     - gains, 8 layers
+     - 128
+     - the gain of the layer
+     - one a layer
+   * - 
+     - finished slot
+     - 6
+     - the gain-row write
+     - one
+   * - 
+     - memory read register (``row_data``)
+     - 176
+     - the cycle after a read by the unit or by the output buffer
+     - one
+   * - 
+     - noise variance and scale of the job
+     - 48
+     - the unit's own read
+     - one
+   * - Output buffer
+     - region descriptors, 10
+     - 190
+     - reservation of the region
+     - one a region
+   * - 
+     - row of a vector, 4 pairs
+     - 192
+     - a pair of solve 3
+     - one a pair
+   * - 
+     - gains of the bundle
+     - 128
+     - the gain row
+     - one
+   * - 
+     - read data
+     - 192
+     - a row read
+     - one
+   * - 
+     - beat symbols, 8 rows
+     - 192
+     - the row of the position
+     - one a row
+   * - 
+     - output register
+     - 266
+     - a beat loaded for the demapper
+     - one
+   * - Datapath units
+     - counters, pointers, state, valid flags
+     - 284
+     - most cycles, or a few flip-flops
+     - none
+   * - Test and registers
+     - MBIST controller, APB registers and bridge, TAP, reset stages
+     - 415
+     - see below
+     - none
+
+The synthesis of commit 39f77bd has 96 clock gates ahead of 6,747 of the
+top's 8,842 flip-flops (76%, *Runs*, section Clock gating at the top). The memory test controller (179 flip-flops) is idle in
+detection but stays ungated. ``reg_rdata`` must hold its value through a core
+reset, which a gate enabled in reset would not allow. The configuration
+registers load only on APB writes but stay ungated, since their write strobe
+follows the synchronized APB request.
+
+Every gate is enabled in reset, so a bank without a reset takes its input in
+each cycle of a reset. No such bank is read before it loads again. At the
+ports only ``m_axis_sym_tdata`` and ``m_axis_sym_tlast`` show it, while
+``m_axis_sym_tvalid`` is low.
+
 Modes
 ~~~~~
 

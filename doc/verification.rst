@@ -506,14 +506,14 @@ cannot be reached from the ports.
        the parts are either scaled down or scaled up by more than 2^14.
    * - ``mud_inv_engine.sv:1071``
      - An inverse whose largest part leaves a negative exponent.
-   * - ``mud_inv_engine.sv:1177``, ``mud_out_buffer.sv:244``
+   * - ``mud_inv_engine.sv:1188``, ``mud_out_buffer.sv:277``
      - A pivot row waiting for its reciprocal or for a pending write, and a
        gain read refused in the cycle of a gain write. Both are interlocks
        that the timing of every run avoids.
    * - ``mud_top_mbist.sv:175``
      - ``det_idle`` falling while MBIST settles (see *Not covered*).
-   * - ``mud_apb_bridge.sv:85``, ``mud_gain_unit.sv:228``,
-       ``mud_out_buffer.sv:288``, ``mud_apb_regs.sv:100``
+   * - ``mud_apb_bridge.sv:85``, ``mud_gain_unit.sv:271``,
+       ``mud_out_buffer.sv:321``, ``mud_apb_regs.sv:100``
      - Default arms for state codes that are never assigned, and for a
        remainder of three, which the division by three never leaves.
 
@@ -522,9 +522,12 @@ Mutants that no run can catch
 
 The sign-off mutation check draws one-bit changes in the RTL. The changes
 below survive every run, and none of them can change a port in any legal
-run, so no test is added for them. The numbers are those of the default draw,
-in which the runs catch 27 of the 30 mutants drawn over all modules and 17 of
-the 20 in control logic.
+run, so no test is added for them. The numbers are those of the default draw
+at commit 39f77bd, in which the runs catch 27 of the 30 mutants drawn over all
+modules and 17 of the 20 in control logic. The draw includes enables of the
+top's clock gates (for example the descriptor gate of the output buffer, which
+a run catches), and none of them survives. A mutant of a gate's test enable is
+set aside by the check, because ``scan_en`` is held low in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -533,21 +536,26 @@ the 20 in control logic.
    * - Mutant
      - Change
      - Why the ports never show it
+   * - 5
+     - ``mud_frame_seq.sv``: ``filter_layer`` read from stage 1 of the
+       matched-filter label pipeline instead of stage 9
+     - At 16 lanes, the count of the sign-off runs, ``phase`` steps once a
+       cycle through the frame. The label of a valid matched-filter output
+       comes from a cycle with ``phase`` below 8, and stage 1 holds the label
+       of the cycle eight later in the same frame, whose ``phase`` has the
+       same three low bits. The vector unit reads the label only with
+       ``filter_valid``. The lane-count runs do not include this mutant.
    * - 6
      - ``mud_gain_unit.sv``: ``gain_done`` stuck at one
      - Issue waits for the inverse of all four clusters as well. The Gram
        diagonals leave each engine at least 380 cycles before its inverse,
        and the gain unit writes the bundle's gains within about 250 cycles
        of the last one, so the gains are always ready first.
-   * - 22
+   * - 21
      - ``mud_slot_list.sv``: reset value of ``free_slot``
      - The register takes the lowest free slot in the first cycle after
        reset, and no header is accepted until an APB write sets ``DET_EN``.
        Physical slot numbers are not visible at the ports.
-   * - 25
-     - ``mud_issue_ctrl.sv``: ``settle`` counts 2, 0 instead of 2, 1, 0
-     - ``settle`` is read only when a frame ends or none runs, and the next
-       such cycle comes 20 cycles after an issue, when it is zero either way.
    * - 90
      - ``mud_cluster_mbist.sv``: ``rf_done`` dropped from the done term
      - ``rf_finished`` holds the same event. The 64-word register files
@@ -557,7 +565,7 @@ the 20 in control logic.
        in ``SETUP``
      - ``triple`` is read only in ``STEP``, and ``divisor`` changes only at a
        start, which always passes through ``SETUP`` again.
-   * - 105
+   * - 106
      - ``mud_out_buffer.sv``: ``sym_valid`` falls on ``m_axis_sym_tready``
        while ``port_reset_n`` is low
      - ``port_reset_n`` leads the output buffer's reset by two cycles, and in

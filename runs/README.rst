@@ -270,3 +270,13 @@ something.
      - 0
      - 69% and 27%
      - release_1.0.rst
+   * - mud_top
+     - 39f77bd, clock gates at the top, 27,875 cells
+     - final database and GDS, ECO
+     - 2.5
+     - 0
+     - 7.4
+     - none reported
+     - 0
+     - not measured
+     - clock_gating.rst

@@ -110,5 +110,5 @@ Signed off at commit a67ab82 (`runs/closure.rst`) and released as 1.0 at commit 
 (`runs/release_1.0.rst`). Nothing is pending. Known weaknesses, each with
 its reason, are listed in `doc/integration.rst`, section Known misses and weaknesses: the thin setup
 margin at the cluster's input ports, the typical-only SRAM views behind every timing, power and drop
-figure, the top level without clock gates, the surviving mutants, and the checks that are not made
+figure, the hold repair that the top's clock gates bring, the surviving mutants, and the checks that are not made
 (dynamic drop, electromigration, shift-mode power).
