@@ -5,7 +5,7 @@ Commit 39f77bd puts clock gates ahead of the top's register banks that load in f
 cycles of a frame, as listed in *Margarite-MUD specification*, section Clock gates at the top. The
 top was synthesized and laid out to its final stage in a build folder of its own, with copies of the
 cluster's views, GDS and final database from the last full build (the cluster was not rebuilt). A
-second layout from the same inputs gave the same database and the same power. On that layout only
+second layout from the same inputs gave the same timing and power figures. On that layout only
 sign-off's power check was run. Its timing, IR, DRC and the other layout checks were not run, so
 the timing figures below are the flow's own.
 
