@@ -631,3 +631,78 @@ every port is on ``clk_core``.
      - 8
      - in, out
      - The cluster's eight chains.
+
+In the rules below, a port's value is the one taken at a rising edge of
+``clk_core``, and edge ``n + k`` is the ``k``-th edge after edge ``n``.
+
+MBIST handshake
+~~~~~~~~~~~~~~~
+
+The top starts and aborts the cluster's engine with one-cycle pulses, and the
+cluster answers on ``bist_busy``, ``bist_done``, ``bist_fail`` and
+``bist_fail_mem``. A run takes exactly 5,127 cycles from its start to its
+result (see the specification, section *Cluster MBIST timing*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - At edge ``n``
+     - Then
+   * - ``bist_start`` high, ``bist_abort`` low and no run in progress
+     - The start is taken. At edge ``n + 3`` ``bist_busy`` rises, and
+       ``bist_done`` and ``bist_fail`` are low.
+   * - a start taken, with no abort or reset after it
+     - ``bist_busy`` stays high to edge ``n + 5126``. At edge ``n + 5127``
+       it is low and ``bist_done`` is high, in the same edge.
+   * - ``bist_abort`` high during a run, at least three edges before its
+       result
+     - At edge ``n + 3`` ``bist_busy`` is low, and ``bist_done`` stays low.
+   * - ``bist_start`` high together with ``bist_abort``, or while a run is in
+       progress
+     - Nothing. A run is in progress at edge ``n`` when ``bist_busy`` is high
+       at edge ``n + 2``.
+   * - ``rst_n`` low
+     - From edge ``n + 2`` ``bist_busy``, ``bist_done`` and ``bist_fail``
+       are low, until a start is taken. A start at an edge where ``rst_n``
+       is low, or at the first edge where it is high again, is not taken.
+
+``bist_done`` is never high while ``bist_busy`` is high. ``bist_fail`` rises
+only at an edge that follows one with ``bist_busy`` high, which includes the
+edge at which the result appears. While ``bist_fail`` is high,
+``bist_fail_mem`` names one memory (0 to 17) and does not change.
+``bist_done``, ``bist_fail`` and ``bist_fail_mem`` then hold until the next
+start is taken.
+
+Bundle schedule
+~~~~~~~~~~~~~~~
+
+The inversion engine takes one bundle at a time. It gives the bundle's eight
+Gram diagonals on ``dia_valid`` in layer order, 0 to 7, all with the bundle's
+slot on ``dia_slot``, and then one ``dia_done`` with the same slot on
+``dia_done_slot``. The first diagonal of the next bundle comes at least
+15 cycles after that ``dia_done``.
+
+The time from a bundle's first diagonal (edge ``d``) to its ``dia_done``
+depends on the memory cycles that the engine gets (see the specification,
+section *Inversion schedule*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition
+     - ``dia_done`` at edge
+   * - ``seq_frame`` low at every edge from ``d - 19`` to the ``dia_done``
+     - ``d + 548 + w``, where ``w`` is at least 0 and at most the number of
+       coefficient beats with ``chn_quarter`` 3 (channel rows completed)
+       from edge ``d - 10`` to the edge before the ``dia_done``
+   * - any other
+     - at most ``d + 750``
+
+Frames run back to back in detection, and the time then also depends on
+where the bundle falls in the frames.
+
+``dia_valid`` and ``dia_done`` are low from the second edge at which
+``rst_n`` is low until the reset ends, and a bundle cut by the reset gives
+no ``dia_done``.

@@ -655,6 +655,23 @@ or enters Test-Logic-Reset. An aborted run leaves ``DONE`` low, and the
 published result stays that of the last completed run. The instructions, data
 registers and status are given in *Margarite-MUD test access*.
 
+Cluster MBIST timing
+~~~~~~~~~~~~~~~~~~~~
+
+A cluster engine's run is as long as March C- on its 256-word SRAMs, because
+the 64-word register files finish first. Every operation takes one cycle, so
+the two backgrounds take 2 x 10 x 256 = 5,120 cycles. The last reads are
+compared in the next 3 cycles, and the input and output port registers, the
+start and the result register add 4, so a run takes 5,127 cycles from the
+edge that takes ``bist_start`` to the edge at which ``bist_done`` is seen.
+A pulse on ``bist_start`` or ``bist_abort`` takes 3 cycles to reach
+``bist_busy``, one for each port register and one for the engine's own
+state. An abort ends the run in the same cycle in which it would have
+finished, so only an abort that reaches the engine after the result has no
+effect. The reset reaches the outputs in 2 cycles, through the cluster's
+reset register. The rules that follow at the cluster's ports are given in
+*Margarite-MUD interface*, section *MBIST handshake*.
+
 
 Sizes and margins
 -----------------
@@ -702,6 +719,51 @@ cycles a slot (4.4% of it). Detection spends 48 x 20 = 960 cycles on one
 bundle of a symbol, so once the first bundle of a slot is ready the engine
 stays ahead of detection by at least 210 cycles a bundle, even when a slot's
 channel arrives just in time.
+
+Inversion schedule
+~~~~~~~~~~~~~~~~~~
+
+The phases of a bundle are given in *Detection algorithm and number
+formats*, section Engine schedule, for an engine that shares the memories
+with detection at full rate. When no frame runs, the engine gets every
+channel and inverse memory cycle except those of the channel writer, and
+the bundle's time at the cluster's ports is fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Phase
+     - Cycles
+     - Reason
+   * - start to the first diagonal on ``dia_valid``
+     - 15
+     - first row read in the cycle after the start, 3 cycles to data, its
+       products, the accumulator and the output register
+   * - start to the last Gram element
+     - 184
+     - 43 row reads, one every 4 cycles, because each of the two row
+       buffers holds a row for 8 cycles (read, 3 cycles to data, 4 cycles of
+       products)
+   * - sweep
+     - 297
+     - 8 pivots of 36 operations (288), and 9 cycles to drain the sweep
+       pipeline and form the exponent
+   * - 4 inverse rows and ``dia_done``
+     - 82
+     - 16 mantissas, 3 pipeline cycles and 1 write for each row, then the
+       done register and the port register
+   * - first diagonal to ``dia_done``
+     - 548
+     - 184 + 297 + 82 - 15
+
+A channel row that the writer writes while the engine reads takes one
+channel cycle, so it can delay the bundle by at most one cycle. The writer
+writes a row within 10 cycles of its last beat while no frame runs. A frame
+holds the channel memory for its first 8 cycles and the inverse memory for
+the other 12, so once 20 cycles have passed since the last ``seq_frame`` the
+engine is free of detection. The rules at the cluster's ports are given in
+*Margarite-MUD interface*, section *Bundle schedule*.
 
 Buffering asked of the senders
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
