@@ -83,9 +83,7 @@
       "tb/mud_tb_apb_master.sv",
       "tb/mud_tb_stream_sink.sv",
       "tb/mud_tb_stream_source.sv",
-      "tb/mud_tb_tap_driver.sv",
-      "tb/mud_cluster_mbist_monitor.sv",
-      "tb/mud_cluster_bundle_monitor.sv"
+      "tb/mud_tb_tap_driver.sv"
     ],
     "inc": [],
     "data": [

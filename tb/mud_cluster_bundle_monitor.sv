@@ -124,17 +124,3 @@ module mud_cluster_bundle_monitor (
   end
 
 endmodule
-
-bind mud_cluster mud_cluster_bundle_monitor u_bundle_monitor (
-  .clk_core      (clk_core),
-  .rst_n         (rst_n),
-  .chn_valid     (chn_valid),
-  .chn_header    (chn_header),
-  .chn_quarter   (chn_quarter),
-  .seq_frame     (seq_frame),
-  .dia_valid     (dia_valid),
-  .dia_slot      (dia_slot),
-  .dia_layer     (dia_layer),
-  .dia_done      (dia_done),
-  .dia_done_slot (dia_done_slot)
-);

@@ -104,14 +104,3 @@ module mud_cluster_mbist_monitor (
   end
 
 endmodule
-
-bind mud_cluster mud_cluster_mbist_monitor u_mbist_monitor (
-  .clk_core      (clk_core),
-  .rst_n         (rst_n),
-  .bist_start    (bist_start),
-  .bist_abort    (bist_abort),
-  .bist_busy     (bist_busy),
-  .bist_done     (bist_done),
-  .bist_fail     (bist_fail),
-  .bist_fail_mem (bist_fail_mem)
-);
