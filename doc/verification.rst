@@ -60,6 +60,81 @@ ends the run when no beat and no APB access has completed for 40,000
 ``clk_core`` cycles (400,000 while MBIST is polled), or at a fixed simulated
 time for each test.
 
+Cluster bench and monitors
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top-level bench cannot see the cluster's ports without reaching inside
+the design, so the MBIST handshake and the bundle schedule of
+*Margarite-MUD interface*, section *Cluster partition*, are checked in a
+bench of their own, ``tb/mud_cluster_tb.sv`` (module ``mud_cluster_tb``),
+whose design is one ``mud_cluster``. It drives only the channel and MBIST
+ports and holds the others at zero. Two monitors, written from the interface
+and connected to the cluster's ports, raise ``$error`` at the first edge that
+breaks a rule. Both start at the first edge at which ``rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Monitor
+     - What it holds the ports to
+   * - ``mud_cluster_mbist_monitor``
+     - The MBIST handshake. It keeps its own record of the run that each
+       ``bist_start`` and ``bist_abort`` give, and compares ``bist_busy`` and
+       ``bist_done`` with it at every edge: ``bist_busy`` 3 edges after a
+       start or an abort, the result exactly 5,127 edges after the start,
+       and both outputs low from the second edge of a reset. It also checks
+       that ``bist_fail`` rises only in a run and is cleared by the next
+       start, and that ``bist_fail_mem`` holds while ``bist_fail`` is high.
+   * - ``mud_cluster_bundle_monitor``
+     - The bundle schedule. The eight diagonals of each bundle in layer
+       order and with one slot, one ``dia_done`` for that slot after them,
+       at least 15 cycles from a ``dia_done`` to the next first diagonal,
+       and at most 750 cycles from the first diagonal to ``dia_done``. For a
+       bundle during which no frame runs, ``dia_done`` must come 548 cycles
+       after the first diagonal, plus at most one cycle for each channel
+       row completed from 10 cycles before it.
+
+The bench sends seven bundles: two one at a time, four back to back while
+the engine is busy, and one after a reset. It runs MBIST to its end twice in a
+row, aborts runs in mid-run, in the cycle after the start and with the
+start, starts again during a run, which must be ignored, and cuts a run with
+``rst_n``. It ends with ``BENCH PASS`` in about 16 us of simulated time.
+
+The bench sends no frames, so the exact bundle time is checked only with
+the memories free. With frames running the monitor would check only the
+750-cycle bound, which is weak, because the time then depends on the frame
+phase. The monitors were also run bound to the four clusters of the
+top-level bench, where every one of the ten runs passed, but that binding
+reaches inside the design and is not kept.
+
+The bench runs in sign-off as an extra bench of the cluster partition, which
+``signoff/mud_cluster.toml`` does not list yet. Until it does, the bench and
+its monitors take part in no sign-off run. The draw below was made with a
+configuration that includes ``signoff/mud_cluster.toml`` and adds:
+
+.. code-block:: toml
+
+   [[extra_bench]]
+   top = "mud_cluster_tb"
+   files = ["tb/mud_cluster_mbist_monitor.sv", "tb/mud_cluster_bundle_monitor.sv", "tb/mud_cluster_tb.sv"]
+   plusargs = ["+verilator+quiet"]
+   timescale = "1ns/1ps"
+
+Each monitor was seen to fail once. The two faults in ``tests/faults/``
+(deliberate test faults, never applied to the design) were applied by hand
+to a scratch copy of the RTL, each selected there by a plusarg, and the
+cluster bench built on it failed with each monitor's message:
+
+.. code-block:: text
+
+   mud_cluster_tb.u_mbist_monitor: bist_done is 1, the handshake gives 0 (run from edge 3825 to 8949, aborted 0)
+   mud_cluster_tb.u_bundle_monitor: slot 0 takes 568 cycles from its first diagonal to dia_done with no frame running and 0 channel rows written, 548 to 548 expected
+
+The same copy with neither plusarg passed the cluster bench, and with the
+monitors bound in the top-level bench it passed all ten runs and failed in
+the same two ways (``test=mbist`` and ``test=normal``).
+
 Test cases
 ~~~~~~~~~~
 
@@ -567,16 +642,20 @@ the 20 in control logic.
        see it.
 
 The cluster partition has a draw of its own over the cluster's modules, with
-the runs seen through ``u_cluster0``. For that draw at commit a67ab82 the
-runs catch 28 of the 30 mutants drawn over all modules and 17 of the 20 in
-control logic. Case ``columns`` catches a stuck bit in the channel writer's
+the runs seen through ``u_cluster0``, and the cluster bench (see `Cluster
+bench and monitors`_) run as an extra bench. For that draw at commit 888ce90
+the runs catch 28 of the 30 mutants drawn over all modules and 19 of the 20
+in control logic (17 of the 20 with the top-level bench alone, which is the
+figure that binds at a release, because an extra bench does not count
+there). Three of the catches are hangs. The cluster bench catches mutant 104 (``done`` set in every
+running cycle of the cluster MBIST engine) and mutant 106 (``first_index``
+not cleared on leaving ``DRAIN`` in the inversion engine), which survived
+every run of the top-level bench, by the messages of its two monitors. Case ``columns`` catches a stuck bit in the channel writer's
 magnitude of one coefficient part, which only a column whose largest part is
 that part, at a negative power of two of 2^10 or more, can show. Case
 ``ahead`` catches an inverted clock enable of physical slot 53's bundle
 parameters, which only a run with 54 bundles loaded at once, each with
-parameters of its own, can show. The changes below survive. Mutants 104 and
-106 do change a port, but in neither case one that a test can hold to the
-specification, as their rows explain.
+parameters of its own, can show. The changes below survive.
 
 .. list-table::
    :header-rows: 1
@@ -599,28 +678,6 @@ specification, as their rows explain.
        same registered address and data. The bench simulates without delays,
        and no entry is read in the cycle in which it is written, so only the
        timing of the write changes.
-   * - 104
-     - ``mud_cluster_mbist.sv``: ``done`` set in every running cycle without
-       an abort, not only when both engines have finished
-     - The cluster's ``bist_done`` output rises early, but the top MBIST
-       controller reads it only in the cycle in which it publishes a result.
-       That cycle needs every cluster's ``bist_busy`` low after a run that
-       ran to its end, and a cluster drops ``busy`` in the same cycle in which
-       the unchanged logic sets ``done``. A run cut by an abort leaves
-       ``done`` high, but the controller then drains without a result, and
-       the next start clears ``done`` before ``busy`` rises.
-   * - 106
-     - ``mud_inv_engine.sv``: ``first_index`` not cleared on leaving
-       ``DRAIN``
-     - The sweep leaves ``first_index`` at 7, so the engine builds and writes
-       inverse rows 6 and 7 once more before rows 0 to 7, 17 cycles more a
-       bundle. The rows hold the same values, and the bundle is not read
-       before the engine reports it done. The output data and their order
-       are unchanged, and the outputs come later only (14 cycles in case
-       ``basic``). A bundle then takes about 654 cycles instead of 637 (see
-       *Detection algorithm and number formats*, section Engine schedule),
-       within the specification's 750, so a test held to the specification
-       cannot fail.
    * - 109
      - ``mud_rf_64x64.sv``: write enable of operand register file 1 stuck
        at one
