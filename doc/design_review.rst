@@ -11,7 +11,12 @@ from a review of the changes that the first layouts brought (number formats,
 size and outline, per-slot storage, consensus loop), made in the same way
 with only the requirements and the specification at hand. F1 to F6 come
 from a review of the first full pass (layouts, run records, constraints,
-floorplans and sign-off configurations read, not run).
+floorplans and sign-off configurations read, not run). G1 to G8 come from a
+review of release 1.0 (its records, constraints, configurations, known
+weaknesses and pictures read, and one ``make signoff`` from an empty build
+folder run), and H1 to H5 from a review of the plan of release 1.1 against the
+design. K rows come from a review of the top's clock gates as the
+specification lists them, given only the requirements and that plan.
 
 A covering test named as a bench run is a run of the top-level testbench,
 given by its ``+test`` and ``+case`` arguments as *Verification* lists them. A
@@ -343,3 +348,151 @@ and *Closure*).
        only after the cluster.
      - The top's sign-off ``levels``, ``power`` and ``ir`` checks in the
        closure run (*Runs*, section *Closure*).
+   * - G1
+     - The top had no clock gates although the requirements ask for full scan
+       and clock gating, and its 8,842 flip-flops were clocked in every cycle
+       while most banks load a few cycles a frame.
+     - serious
+     - Every top bank that loads in fewer than half the cycles of a frame is
+       gated, 76% of the top's flip-flops behind 96 gates (*Margarite-MUD
+       specification*, section Clock gates at the top).
+     - Every bench run, equivalence of the top, and the top's sign-off
+       ``power`` check (*Runs*, sections *Clock gating at the top* and
+       *Release 1.1*).
+   * - G2
+     - The cluster's input ports closed at +0.1 ps, because the port
+       registers' clock branch runs early at SS and late at FF against the
+       mean that the budgets count from.
+     - serious
+     - Three attempts, each judged in one sign-off timing session: delay-cell
+       padding, the restitched layout with the earlier padding, and a higher
+       setup margin in the routed ECO. The second is kept (+2.8 ps setup,
+       +3.5 ps hold); the goal of +10 ps is not met and stays listed.
+     - Sign-off ``slack`` at the cluster (*Runs*, section *Port margins*).
+   * - G3
+     - Flat timing printed channel-stream port paths at -5.7 ps that it did
+       not judge, and the chip's tree is balanced against every register.
+     - serious
+     - Flat timing judges every top port path against the mean over both
+       levels and against the top's own, and fails on a negative one. The
+       top's routed ECO balances its registers against the clusters' and
+       repairs to a 15 ps setup margin.
+     - ``make flat-timing``, seen to fail on release 1.0 and on a raised
+       port budget (*Verification*, section Flat timing).
+   * - G4
+     - Two 10.5 um top channels held rows without the regular tap grid.
+     - minor
+     - The rows are taken out of those channels. The floorplan check fails a
+       row channel under 14 um and a row segment without a tap cell.
+     - ``make check``, seen to fail on the floorplan of release 1.0.
+   * - G5
+     - Cluster mutants 104 (``bist_done`` early) and 106 (inverse rows
+       rebuilt) survived, though both change what the cluster's ports show.
+     - minor
+     - The specification states the cluster's MBIST handshake and bundle
+       schedule at its ports, and two bench monitors check them.
+     - The cluster's mutant draw, and the two deliberate test faults
+       (*Verification*, section Cluster monitors).
+   * - G6
+     - Hold repair padded 3,935 scan-in pins a cluster and 467 at the top,
+       because the chains were stitched before the clock tree existed.
+     - minor
+     - The chains are ordered again after the tree, depth first through it.
+     - ``make cell-kinds`` (*Runs*, section *Release 1.1*).
+   * - G7
+     - The test command took 49 minutes against the 30-minute aim.
+     - minor
+     - Its independent steps run side by side at pinned thread counts.
+     - Fresh-clone run of ``make test`` at the release commit.
+   * - G8
+     - The release run of 1.0 was repeated on a used build folder.
+     - minor
+     - Release 1.1 is judged by one run from an empty build folder.
+     - The release run (*Runs*, section *Release 1.1*).
+   * - H1
+     - Delaying the cluster's input-port clock makes FF hold worse, because
+       the branch is late there, and the hold repair that follows costs more
+       setup than the delay gives.
+     - serious
+     - No delay is added to that branch. A change is kept only when the worst
+       input setup at SS and hold at FF both improve in one session.
+     - As G2.
+   * - H2
+     - The gain unit's memory read register also serves the output buffer's
+       gain reads, so a gate on the gain job's condition alone would send
+       bundles with stale gains.
+     - serious
+     - Each bank is gated on its load condition over every reader.
+     - The locked bench's gain checks in every run.
+   * - H3
+     - The channel-stream data bits fail in the flat view, which a fix of
+       ``tvalid`` alone does not touch.
+     - serious
+     - As G3: every port path is judged flat, and the balance and ECO margin
+       lift all of them.
+     - ``make flat-timing``.
+   * - H4
+     - The fusion node loads in 12 of 20 cycles and the antenna
+       distribution's input registers in every cycle, so a fixed gated share
+       could not be met under the rule.
+     - minor
+     - The rule is the load rate, and the goal is the power figure.
+     - The top's sign-off ``power`` check.
+   * - H5
+     - Restitching alone removes at most about 3,500 cluster cells, so
+       124,500 placed cells was out of reach.
+     - minor
+     - The goal is 125,000.
+     - ``make cell-kinds``.
+   * - K1
+     - The gated output register must not take its enable from
+       ``m_axis_sym_tready``, a port, yet a registered copy of ``tready``
+       would load over a beat that was never accepted when ``tready`` falls
+       one cycle after a transfer. The table did not say which was meant.
+     - serious
+     - The RTL already loads a beat only while the register is empty, so
+       ``tready`` reaches only the valid flop and beats are at least two
+       cycles apart. The table now says so.
+     - Bench runs ``stalls`` and ``holds`` (``m_axis_sym_tready`` held low
+       and toggled, every beat checked against the model).
+   * - K2
+     - The diagonal queues' 1,096 flops are not a multiple of the 32 entries,
+       so 8 flops in that row are not entry data.
+     - minor
+     - Not settled in this release: the table's row is counted from the
+       synthesized netlist, and the 8 flops were not named.
+     - Listed; the bench's gain checks cover a wrong pop.
+   * - K3
+     - The job's scale shares the scale table's gate, whose only load
+       condition given is a bundle scale.
+     - minor
+     - Not settled in this release beyond the bench: a job whose scale did
+       not load would give wrong gains, which the locked bench checks.
+     - Bench runs ``normal`` on ``scales`` and ``radio`` on ``full41``.
+   * - K4
+     - The memory test controller and the configuration registers load
+       rarely but stay ungated without a reason that holds.
+     - minor
+     - Left ungated in this release and listed as a known miss (about
+       0.25 mW).
+     - None.
+   * - K5
+     - Per-entry gates on rarely loaded banks (58 of the 96 gates) may draw
+       more clock power than one gate with a write decode.
+     - minor
+     - Not changed: the top's logic and clock tree at peak are 41% below
+       release 1.0, against the goal of 15%.
+     - The top's sign-off ``power`` check.
+   * - K6
+     - The output buffer's read data gave no load cycle, while the gains
+       need the read two cycles later.
+     - minor
+     - The gains load from the gain row when it is valid, as their row says.
+     - Bench output checks against the model in every run.
+   * - K7
+     - The plan's estimated bank sizes differ from the table, and 23.4 mW is
+       14.9% below 27.5 mW.
+     - minor
+     - The table, counted from the netlist, is the reference. The goal stays
+       at 23.4 mW as stated for the release.
+     - None.

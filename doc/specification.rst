@@ -629,7 +629,7 @@ more clock power than the rows that they stop.
    * - 
      - output register
      - 266
-     - a beat loaded for the demapper
+     - a beat loaded while ``m_axis_sym_tvalid`` is low
      - one
    * - Datapath units
      - counters, pointers, state, valid flags
@@ -643,11 +643,16 @@ more clock power than the rows that they stop.
      - none
 
 The synthesis of commit 39f77bd has 96 clock gates ahead of 6,747 of the
-top's 8,842 flip-flops (76%, *Runs*, section Clock gating at the top). The memory test controller (179 flip-flops) is idle in
-detection but stays ungated. ``reg_rdata`` must hold its value through a core
-reset, which a gate enabled in reset would not allow. The configuration
-registers load only on APB writes but stay ungated, since their write strobe
-follows the synchronized APB request.
+top's 8,842 flip-flops (76%, *Runs*, section Clock gating at the top).
+
+The output register loads a beat only while it is empty, so
+``m_axis_sym_tready`` reaches the valid flip-flop alone and never a gate's
+enable, and beats leave at most one every two cycles. ``reg_rdata`` must hold
+its value through a core reset, which a gate enabled in reset would not allow.
+The memory test controller (179 flip-flops, about 0.25 mW at peak) is idle in
+detection and the configuration registers load only on APB writes, but both
+are left ungated, against the rule above. That is a known miss of small
+power, listed in *Margarite-MUD integration notes*.
 
 Every gate is enabled in reset, so a bank without a reset takes its input in
 each cycle of a reset. No such bank is read before it loads again. At the
@@ -682,6 +687,14 @@ other state. The 38 chains are listed in *Margarite-MUD interface*. Every
 cluster chain and every top ``clk_core`` chain stays on ``clk_core``, and the
 ``pclk`` and ``tck`` flip-flops have a chain each, so no chain crosses a clock
 domain.
+
+The order of the flip-flops on a chain is free, since a tester learns it from
+the final netlist. The layout takes each chain's share of flip-flops by
+location after global placement and orders it again once the clock tree is
+built: depth first through the tree, the subtree with the later mean clock
+arrival first at each branch, and by nearest neighbour within a leaf. Almost
+every shift hop then stays within one leaf or between neighbouring leaves,
+which needs no hold buffer.
 
 Resets
 ~~~~~~

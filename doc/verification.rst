@@ -108,10 +108,12 @@ phase. The monitors were also run bound to the four clusters of the
 top-level bench, where every one of the ten runs passed, but that binding
 reaches inside the design and is not kept.
 
-The bench runs in sign-off as an extra bench of the cluster partition, which
-``signoff/mud_cluster.toml`` does not list yet. Until it does, the bench and
-its monitors take part in no sign-off run. The draw below was made with a
-configuration that includes ``signoff/mud_cluster.toml`` and adds:
+The bench runs in sign-off as an extra bench of the cluster partition,
+listed in ``signoff/mud_cluster.toml``. Sign-off counts an extra bench in the
+``bench`` and ``mutants`` checks of an ordinary run but not in a release run,
+so the release's draw scores without it (17 of 20 in control logic, with 104
+and 106 surviving there). The draw below was made with a configuration that
+includes ``signoff/mud_cluster.toml`` and adds the same entry:
 
 .. code-block:: toml
 

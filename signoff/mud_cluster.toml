@@ -72,3 +72,12 @@ macro_mw.fakeregfile_64x64 = 2.0
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tester holds test_mode high in both scan modes, but reset and clock-gate control use scan_en alone, so no logic reads it; the port stays so that the pin list is the interface specification's"
+
+# cluster-level bench
+# Monitors of the MBIST handshake and the bundle schedule at the cluster's ports, as the interface
+# specification states them; the top-level bench sees the cluster only through the top.
+[[extra_bench]]
+top = "mud_cluster_tb"
+files = ["tb/mud_cluster_mbist_monitor.sv", "tb/mud_cluster_bundle_monitor.sv", "tb/mud_cluster_tb.sv"]
+plusargs = ["+verilator+quiet"]
+timescale = "1ns/1ps"
