@@ -75,11 +75,13 @@ proc read_chain {block port} {
             set passed {}
         }
         if {$kind eq "port"} {
-            # the output's own buffers stay: the old last flop's net goes on to the first of them
-            if {[llength $passed]} {
-                set tail [[lindex $passed 0] findITerm A]
-            } else {
-                set tail $end
+            # the output's own buffers stay, and the new last flop drives the first of them
+            # A buffer nearer the old flop that also serves functional loads keeps its input.
+            set tail $end
+            foreach cell [lreverse $passed] {
+                set out [[$cell findITerm Y] getNet]
+                if {[llength [scan_loads $out]] + [llength [$out getBTerms]] != 1} break
+                set tail [$cell findITerm A]
             }
             break
         }
