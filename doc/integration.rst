@@ -443,26 +443,22 @@ These are known and stay open. Each is stated where the project documents it.
   Liberty view. Paths into and out of them carry a 10% derate at every corner,
   and their power is the requirements' full-access estimate, so every timing,
   power and drop figure that rests on them is an estimate.
-* The setup margin is thin. Both levels close with non-negative slack in both
-  modes at every corner, but the worst cluster paths, the input ports to their
-  port registers, end within a few ps of zero (*Runs*, section *Closure*).
+* The cluster's input ports close with the least setup of the design, a few
+  ps at SS, against the release goal of +10 ps at every endpoint. Their hold
+  pads at FF cost that setup at SS, because their clock branch arrives early
+  at SS and late at FF against the mean. Three layouts were tried (*Runs*,
+  section *Release 1.1*); the goal is listed as pending.
 * ``tdo`` is launched on the rising edge of ``tck`` (see TDO timing). The
   netlist simulations run without delays, so they show the edge but not the
   time, which rests on sign-off timing.
-* The top's clock gates put most of its flip-flops one gate and one buffer
-  deeper in the clock tree than the port registers and the fusion node. In
-  the first layout with them the flow's hold repair placed about 7,500 buffers
-  at the top against about 2,900 before, most on scan-in pins and on the
-  antenna distribution's inputs, and the channel-stream input ports kept
-  +2.5 ps of setup in the flow's own timing (*Runs*, section *Clock gating at
-  the top*).
+* The top's memory test controller and configuration registers are left
+  ungated although they load rarely (about 0.25 mW at peak).
 * The ten flip-flops listed under Scan are off the chains.
-* Two channels of 10.5 um between the output buffer and the east clusters hold
-  rows with cells but no tap cells, while the specification asks 14 um for a
-  channel with rows.
 * The mutants that survive the runs at each level are listed with the reason
   why no port can show them (*Margarite-MUD verification*, section
-  Mutants that no run can catch).
+  Mutants that no run can catch). The cluster-level bench catches cluster
+  mutants 104 and 106, but sign-off does not count an extra bench in a
+  release run, so the release's draw shows them as survivors.
 * The equivalence proof leaves out the top's scan outputs and does not prove
   shift mode. The scan flush on the final netlists covers the chains.
 * Memory faults exist only in the testbench's SRAM models.
