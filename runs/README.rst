@@ -280,3 +280,53 @@ something.
      - 0
      - not measured
      - clock_gating.rst
+   * - mud_cluster
+     - working tree on cbbf9c7, scan chains restitched by leaf arrival, LVT delay-cell hold pads
+     - final database and GDS, ECO
+     - sign-off -2.1
+     - -5.8
+     - sign-off 4.9
+     - none reported
+     - 0
+     - not measured
+     - release_1.1.rst
+   * - mud_cluster
+     - 66adf5f, depth-first restitch, pads as in 1.0 (restitch fault at chain ends)
+     - final database and GDS, ECO
+     - sign-off 2.8
+     - 0
+     - sign-off 3.5
+     - none reported
+     - 0
+     - not measured
+     - release_1.1.rst
+   * - mud_top
+     - working tree on a38e489, clock gates, rowless east lane, balance at the clock tree
+     - final database and GDS, ECO
+     - sign-off 5.6
+     - 0
+     - sign-off 6.5
+     - none reported
+     - 0
+     - not measured
+     - release_1.1.rst
+   * - mud_cluster
+     - working tree on a38e489, depth-first restitch with a 15 ps ECO setup margin
+     - final database and GDS, ECO
+     - sign-off 2.3
+     - 0
+     - sign-off 3.7
+     - none reported
+     - 0
+     - not measured
+     - release_1.1.rst
+   * - mud_cluster, mud_top
+     - ac80882, release 1.1, ``--release`` sign-off run from an empty build folder
+     - final database and GDS, ECO
+     - sign-off 1.0 and 19.0
+     - 0
+     - sign-off 2.7 and 5.4
+     - none reported
+     - 0
+     - see release_1.1.rst
+     - release_1.1.rst

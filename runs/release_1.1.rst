@@ -130,3 +130,153 @@ and the east clusters, so that lane only routes. ``make check`` fails a channel 
 channels with rows at least 14 um wide (2 narrower ...)``, and on the new one it passes. Placed setup
 at the top fell from +56.1 to +26.0 ps with that change alone, since about 1,600 cells moved out of
 the lane.
+
+Release run
+-----------
+
+``make -j2 signoff SIGNOFF_FLAGS=--release`` ran from an empty build folder in a fresh checkout of
+commit ac80882 (tag v1.1) and took 97.5 minutes. ``SIGNOFF_CHECKS`` named every project check but the
+per-instance IR (``flat-timing slvt-share clock-report consensus-latency cell-kinds worst-paths
+netlist-sims equiv``), and all passed. The final DEFs equal those of the build folder in which the
+layouts were developed (cluster ``71f3ccbb7fd12da8``, top ``50575023fcbb76fc``), so ``make
+ir-instances`` ran there, beside the release run, on the same layouts, and passed. The record figures
+in ``runs/signoff.csv`` came from that build folder: a whole ``--record`` run of the cluster
+(SIGNOFF PASS, 28 checks) and ``--record --only`` runs of the top, with ``levels`` for the clusters'
+power.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS mud_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS mud_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The cluster's mutant draw in the release run scores the design's own bench alone, as sign-off does at
+a release: 93.3% of 30 and 85% of 20 in control logic, with 104 and 106 among the survivors. In the
+cluster's whole run with the cluster-level bench they are caught (survivors 12, 20 and 109).
+
+Test command
+------------
+
+``.ci/run`` in a fresh clone of ac80882 with an empty HOME: 13 passed, 0 failed in 17.3 minutes
+(flow 11.3, lanes bench 10.6, mutants 14.8 minutes, side by side). The machine also ran the release
+run's project checks and the per-instance IR at the time.
+
+Before and after
+----------------
+
+Release 1.0 figures come from its release run (commit 440b92b) and ``make cell-kinds`` on its
+layouts; release 1.1 figures from the release run of ac80882 and, for the per-instance drop, ``make
+ir-instances`` on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Goal
+   * - top's logic and clock tree at peak
+     - 21.5 + 6.0 = 27.5 mW
+     - 12.9 + 2.9 = 15.8 mW
+     - at most 23.4 mW
+   * - top's SRAMs (estimate)
+     - 17.1 mW
+     - 17.0 mW
+     -
+   * - cluster: logic, clock tree, SRAMs
+     - 61.1, 10.8, 48.8 mW (120.7)
+     - 60.2, 10.8, 48.8 mW (119.7)
+     -
+   * - detector at peak
+     - 527.2 mW
+     - 511.6 mW
+     - below 527.2 mW
+   * - top flip-flops behind clock gates
+     - none
+     - 6,747 of 8,842 (76%), 96 gates
+     -
+   * - placed cells, cluster
+     - 128,123 (setup repair 53,400, hold 5,710)
+     - 124,053 (setup repair 40,558, hold 2,477)
+     - at most 125,000
+   * - placed cells, top
+     - 42,223 (setup repair 5,206, hold 2,867)
+     - 37,439 (setup repair 7,929, hold 2,440)
+     - at most 41,800
+   * - hold pads on scan-in pins, cluster and top
+     - 3,954 and 475
+     - 48 and 21
+     - at most 400 and 50
+   * - hold pads on input-port paths, cluster and top
+     - 1,264 and 1,644
+     - 1,462 and 1,434
+     -
+   * - setup, cluster, SS func and shift
+     - +0.1 and +3,725 ps
+     - +1.0 and +3,580 ps
+     - at least +10 ps (missed)
+   * - setup, top, SS func and shift
+     - +12.5 and +104.6 ps
+     - +19.0 and +103.0 ps
+     - at least +10 ps
+   * - hold, cluster, FF and SS (both modes)
+     - +2.7 and +18.4 ps
+     - +2.7 and +20.0 ps
+     - at least 0
+   * - hold, top, FF and SS (both modes)
+     - +6.5 and +15.6 ps
+     - +5.4 and +17.9 ps
+     - at least 0
+   * - flat timing, port paths at func SS against the mean over both levels
+     - -5.7 ps (not judged then)
+     - +18.5 ps
+     - at least 0
+   * - flat timing between registers, setup SS and hold FF
+     - +25.3 and +6.5 ps
+     - +9.8 and +5.4 ps
+     - at least 0
+   * - SLVT share, cluster and top
+     - 24.6% and 15.4%
+     - 26.7% and 18.8%
+     - at most 28%
+   * - clk_core insertion at SS, cluster (min to max, skew)
+     - 243.0 to 278.8 ps, 35.8
+     - 287.4 to 327.3 ps, 40.0
+     -
+   * - clk_core insertion at SS, top (min to max, skew)
+     - 404.5 to 432.7 ps, 28.2
+     - 485.7 to 546.8 ps, 61.1
+     -
+   * - consensus round trip
+     - 8 cycles
+     - 8 cycles
+     - at most 10
+   * - worst drop per instance at 1.25 x peak, VDD and VSS
+     - u_cluster0 2.75%, u_cluster2 2.64%
+     - u_cluster0 2.71%, u_cluster2 2.61%
+     - at most 3%
+   * - die area
+     - 255,633 um2
+     - 255,633 um2
+     - at most 256,000 um2
+
+The setup repair at the clock-tree stage varies with the chain order: the same placement gave 21,681
+setup-repair cells with the first restitch order and 40,366 with the depth-first one. The top's tree
+is longer and its skew larger than in release 1.0, because the gated banks hang one gate deeper and the
+balance adds a buffer level to the top's branches; ``clocks`` passes at both levels.
+
+Hand-off
+--------
+
+``make handoff`` in the release checkout wrote ``build/handoff/mud_cluster`` and
+``build/handoff/mud_top``. Each manifest names commit ac80882, the release run's report with verdict
+PASS, and a GDS digest equal to the one that sign-off judged. The GDS digests (first 16 hex digits):
+cluster ``40e9882e4eadc98a``, top ``9fa0dbc8b1d153fa``; netlists ``4d4e1e094544ed2a`` and
+``984e97a8d3fd70c5``.

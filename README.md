@@ -9,48 +9,45 @@ results into a consensus and orders the detected vectors for the demapper. It is
 
 <img src="runs/mud_top_final.png" width="420" alt="mud_top final layout: four clusters, the spine between them and the PLL keep-out on the north edge">
 
-**Release 1.0 is commit 440b92b.** `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at both
-levels on it, with the record check against `runs/signoff.csv`; `make handoff` builds its hand-off
-folders, and the test command passed in a fresh clone with an empty HOME (`runs/release_1.0.rst`).
+**Release 1.1 is commit ac80882** (tag v1.1). `make -j2 signoff SIGNOFF_FLAGS=--release` from an empty
+build folder in a fresh checkout of that commit gave SIGNOFF PASS at both levels, with the record
+check against `runs/signoff.csv` (`runs/release_1.1.rst`). It adds clock gates at the top, scan
+chains ordered by clock leaf after the tree, a top clock tree balanced against the clusters' registers,
+routing-only channels beside the output buffer, and a cluster-level bench of the MBIST handshake and
+bundle schedule. One goal of the release is missed and stands in `signoff/pending`: setup of at
+least +10 ps at every endpoint, which the cluster's input ports miss at +1.0 ps.
 
-Both levels are **signed off** at commit a67ab82: one `make signoff` from an empty build folder in a
-fresh checkout of that commit gave SIGNOFF PASS at `mud_cluster` (28 checks) and at `mud_top` (29 checks,
-with `levels` and the outline goals), and the project's own checks passed (`runs/closure.rst`). The
-pending list is empty.
-
-The RTL is frozen at commit 2ac76d5. The changes after it have their reasons in the design review: the
-channel writer's head select (finding F1), the lane-count parameter and the issue control's frame that
-follows it (F5). At 16 lanes they leave both synthesized netlists equal to the frozen design's, the
-cluster's proved equal to the frozen RTL.
+Release 1.0 is commit 440b92b (`runs/release_1.0.rst`), signed off at commit a67ab82
+(`runs/closure.rst`).
 
 ## Targets and results
 
 Each figure names the run that made it; `runs/README.rst` has the table of runs and a record of each.
-Sign-off figures are the sign-off command's own, at SS with 5% OCV and extracted parasitics. "Closure
-run" is the `make signoff` run of commit a67ab82.
+Sign-off figures are the sign-off command's own, at SS with 5% OCV and extracted parasitics. "Release run
+1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 from an empty build folder.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Slot goal: overhead + 27,216 x subcarrier cycles | at most 700,000 | 0 + 27,216 x 20.028 = 545,082 | closure run, top `goals` |
-| clk_core setup, cluster | 0 | +0.1 ps (input ports; +32.8 ps between registers) | closure run (PASS) |
-| clk_core setup, top | 0 | +12.5 ps | closure run (PASS) |
-| Hold, both modes, SS and FF | 0 | +2.7 ps cluster, +6.5 ps top | closure run |
-| Flat timing across the hierarchy, between registers | 0 | setup +25.3 ps, hold +6.5 ps (both modes, SS and FF) | `make flat-timing`, closure run |
-| Consensus round trip | at most 10 cycles | 9 registers, 8 cycles | `make consensus-latency`, closure run |
-| SLVT share | at most 28% of cells | cluster 24.6%, top 15.4% | `make slvt-share`, closure run |
-| Static IR drop, cluster (limit at peak) | 0.8% | VDD 0.724%, VSS 0.584% | closure run, cluster `ir` |
-| Static IR drop, top with the clusters' power (limit at peak) | 1.6% | VDD 1.474%, VSS 1.528% | closure run, top `ir` |
-| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | worst u_cluster0 VDD 2.75%, u_cluster2 VSS 2.64% | `make ir-instances` on the closure run's layouts, `doc/power.rst` |
-| Power at peak | none stated | 120.7 mW a cluster, 527.2 mW the detector | closure run, `power` |
-| Outline | about 1.6:1; cluster at most 52,100 um2, die at most 256,000 um2 | 272.2 x 191.2 um (52,026 um2); 636.3 x 401.8 um (255,633 um2), 1.58:1 | closure run, `goals` |
-| Router violations, DRC and LVS | 0, clean | 0, clean at both levels | closure run |
-| Cells, cluster | 144,000 (locked), about 110,000 for sign-off | 99,153 synthesized, 128,123 placed | closure run; `make cell-kinds` |
-| Cells, top | 60,000 (locked) | 33,319 synthesized, 42,223 placed | closure run; `make cell-kinds` |
-| Partition utilization | 63% at the start | 69% final | `make clock-report`, closure run |
-| Coverage | 90% of lines and branches | cluster 99.6% and 99.2%, top 99.4% and 99.0% | closure run, `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control logic | cluster 28 of 30 and 17 of 20, top 27 of 30 and 17 of 20 | closure run, `mutants` |
+| Slot goal: overhead + 27,216 x subcarrier cycles | at most 700,000 | 0 + 27,216 x 20.028 = 545,082 | release run 1.1, top `goals` |
+| clk_core setup, cluster | 0 (release goal +10 ps) | +1.0 ps at input ports (pending for the goal) | release run 1.1 (PASS) |
+| clk_core setup, top | 0 (release goal +10 ps) | +19.0 ps | release run 1.1 (PASS) |
+| Hold, both modes, SS and FF | 0 | +2.7 ps cluster, +5.4 ps top | release run 1.1 |
+| Flat timing across the hierarchy | 0 | ports +18.5 ps against the mean over both levels; registers +9.8 ps setup, +5.4 ps hold | `make flat-timing`, release run 1.1 |
+| Consensus round trip | at most 10 cycles | 9 registers, 8 cycles | `make consensus-latency`, release run 1.1 |
+| SLVT share | at most 28% of cells | cluster 26.7%, top 18.8% | `make slvt-share`, release run 1.1 |
+| Static IR drop, cluster (limit at peak) | 0.8% | VDD 0.717%, VSS 0.579% | release run 1.1, cluster `ir` |
+| Static IR drop, top with the clusters' power (limit at peak) | 1.6% | VDD 1.454%, VSS 1.509% | release run 1.1, top `ir` |
+| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | worst u_cluster0 VDD 2.71%, u_cluster2 VSS 2.61% | `make ir-instances` on the release layouts |
+| Power at peak | none stated (release goal below 527.2 mW, top logic and clock at most 23.4 mW) | 119.7 mW a cluster, 511.6 mW the detector; top logic and clock 15.8 mW | release run 1.1, `power` |
+| Outline | about 1.6:1; cluster at most 52,100 um2, die at most 256,000 um2 | 272.2 x 191.2 um (52,026 um2); 636.3 x 401.8 um (255,633 um2), 1.58:1 | release run 1.1, `goals` |
+| Router violations, DRC and LVS | 0, clean | 0, clean at both levels | release run 1.1 |
+| Cells, cluster | 144,000 (locked), release goal 125,000 placed | 99,153 synthesized, 124,053 placed | release run 1.1; `make cell-kinds` |
+| Cells, top | 60,000 (locked), release goal 41,800 placed | 27,864 synthesized, 37,439 placed | release run 1.1; `make cell-kinds` |
+| Hold pads on scan-in pins | release goal 400 a cluster, 50 at the top | 48 and 21 | `make cell-kinds`, release run 1.1 |
+| Coverage | 90% of lines and branches | passed at both levels | release run 1.1, `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | cluster 28 of 30 and 17 of 20 by the design's bench (19 of 20 with the cluster bench), top 27 of 30 and 17 of 20 | release run 1.1 and the cluster's whole run |
 | Lane count | 8 to 18, planned 16 | 16; 8 to 15 lanes take 40 cycles a subcarrier | `runs/lanes.rst` |
-| Detection error against floating-point ADMM | none stated | 0.2 to 1.1 dB per layer with layers 29 dB apart | `doc/model.rst`, section Layers far apart |
+| Test command | aim 30 minutes | 13 passed, 0 failed in 17.3 minutes, fresh clone of ac80882 | `runs/release_1.1.rst` |
 
 ## Layout of the repository
 
@@ -110,13 +107,12 @@ on a machine shared with the release run.
 
 `make netlist-sims` (scan flush of all 38 chains at 200 MHz, scan share, MBIST of all 79 memories from
 APB and the TAP with faults, TAP instructions and aborts, four-state reset) and `make equiv` ran on the
-final netlists of commit a67ab82 in the closure run, which are those of release 1.0.
+final netlists of commit ac80882 in the release run of 1.1 and passed.
 
 ## State
 
-Signed off at commit a67ab82 (`runs/closure.rst`) and released as 1.0 at commit 440b92b
-(`runs/release_1.0.rst`). Nothing is pending. Known weaknesses, each with
-its reason, are listed in `doc/integration.rst`, section Known misses and weaknesses: the thin setup
-margin at the cluster's input ports, the typical-only SRAM views behind every timing, power and drop
-figure, the hold repair that the top's clock gates bring, the surviving mutants, and the checks that are not made
-(dynamic drop, electromigration, shift-mode power).
+Release 1.1 (commit ac80882, tag v1.1) is signed off: SIGNOFF PASS at both levels in the release
+run, and the project's checks pass (`runs/release_1.1.rst`). One release goal is missed and stands in
+`signoff/pending`: setup of at least +10 ps at every endpoint, which the cluster's input ports miss at
++1.0 ps after three attempts. Known weaknesses, each with its reason, are listed in
+`doc/integration.rst`, section Known misses and weaknesses.
