@@ -231,16 +231,12 @@ block's ports it must take the mean ``clk_core`` arrival over every register
 inside the block, the top's and the four clusters', as the insertion delay at
 the block's clock pin. Do not use the mean over the top's own registers, from
 which the block's sign-off counts its budgets. The clusters' registers are
-about eleven times as many and are clocked later, so the two means differ
-(521.8 against 506.6 ps at SS on the release 1.0 layouts, early and late
-arrivals averaged).
-
-Against the mean over both levels the release 1.0 layouts miss the
-channel-stream input budget at SS: nine ``s_axis_chn_*`` inputs have -5.7 ps
-at worst (``make flat-timing``, see *Verification*, section Flat timing), so
-the block meets 349 ps outside those ports, not 355 ps. Every other port
-budget is met against both means in both modes at SS and FF.
-
+about eleven times as many. The top's routed ECO balances its registers
+against the clusters', so on the release 1.1 layouts the two means at SS are
+524.2 and 522.8 ps (early and late arrivals averaged, ``make flat-timing``).
+Against the mean over both levels every port budget is met in both modes at SS
+and FF, with +18.5 ps on the channel-stream inputs at SS (*Verification*,
+section Flat timing).
 
 APB
 ---
