@@ -1,8 +1,8 @@
 Margarite-MUD power and IR drop
 ===============================
 
-The detector draws about 527 mW at its peak workload at the SS corner (0.63 V,
-100 C): about 121 mW in each of the four clusters and 45 mW in the top's own
+The detector draws about 512 mW at its peak workload at the SS corner (0.63 V,
+100 C): about 120 mW in each of the four clusters and 33 mW in the top's own
 logic and memories. Static IR drop is limited to 3% of the supply per rail at
 1.25 times that power, shared between the top's grid and the grid of each
 cluster. The grid itself is described in *Margarite-MUD power grid*.
@@ -27,29 +27,29 @@ and the activity of that window, at SS.
      - Peak, mW
      - 1.25 x peak, mW
    * - one cluster
-     - 61.1
+     - 60.2
      - 10.8
      - 48.8
-     - 120.7
-     - 150.8
+     - 119.7
+     - 149.6
    * - 4 clusters
-     - 244.4
-     - 43.2
-     - 195.0
-     - 482.7
-     - 603.3
+     - 240.6
+     - 43.0
+     - 195.1
+     - 478.7
+     - 598.4
    * - top's own
-     - 21.5
-     - 6.0
-     - 17.1
-     - 44.6
-     - 55.7
+     - 12.9
+     - 2.9
+     - 17.0
+     - 32.8
+     - 41.1
    * - detector
-     - 265.9
-     - 49.2
+     - 253.5
+     - 45.9
      - 212.1
-     - 527.2
-     - 659.0
+     - 511.6
+     - 639.4
 
 The columns are the groups of sign-off's power report:
 
@@ -68,12 +68,13 @@ cell delays, so glitch power is left out. The detector draws 0.84 A at peak
 and 1.05 A at 1.25 times peak, about 20 mA per VDD bump on average at the
 higher figure.
 
-The figures come from the closure run of commit a67ab82 (*Runs*, section
-*Closure*): the cluster's whole sign-off run, with the activity of
+The figures come from the release run of release 1.1 (commit ac80882, *Runs*,
+section *Release 1.1*): the cluster's whole sign-off run, with the activity of
 ``u_cluster0`` in the top-level testbench, and the top's whole run, which
-counts each cluster at that run's 120.7 mW. The per-instance runs of ``make
-ir-instances`` on the same layout give 120.7 to 120.8 mW for each cluster with
-its own activity.
+counts each cluster at that run's 119.7 mW. The per-instance runs of ``make
+ir-instances`` on the same layouts give 119.7 to 119.8 mW for each cluster with
+its own activity. Release 1.0 drew 527.2 mW, of which the top's own logic and
+clock tree took 27.5 mW against 15.8 mW now, since the top's banks are gated.
 
 The tables in this document are printed by ``scripts/power_tables.py`` from
 the sign-off reports. After a new run you can regenerate them, for example:
@@ -147,87 +148,87 @@ share of its level.
      - Worst node
    * - ``mud_top``
      - VDD
-     - 9.28 (1.474%)
-     - 11.60
+     - 9.16 (1.454%)
+     - 11.45
      - 12.60
-     - 1.00
+     - 1.15
      - ``u_cluster0`` (136.08, 94.264)
    * - ``mud_top``
      - VSS
-     - 9.63 (1.528%)
-     - 12.04
+     - 9.51 (1.509%)
+     - 11.89
      - 12.60
-     - 0.56
+     - 0.71
      - ``u_cluster2`` (500.202, 93.88)
    * - ``u_cluster0``
      - VDD
-     - 4.56 (0.724%)
-     - 5.70
+     - 4.52 (0.717%)
+     - 5.65
      - 6.30
-     - 0.60
+     - 0.65
      - ``clkbuf_leaf_517_clk_core`` (249.642, 188.73)
    * - ``u_cluster0``
      - VSS
-     - 3.68 (0.584%)
-     - 4.60
+     - 3.65 (0.579%)
+     - 4.56
      - 6.30
-     - 1.70
+     - 1.74
      - ``clkbuf_leaf_519_clk_core`` (249.642, 187.92)
    * - ``u_cluster1``
      - VDD
-     - 4.56 (0.724%)
-     - 5.70
+     - 4.52 (0.717%)
+     - 5.65
      - 6.30
-     - 0.60
+     - 0.65
      - ``clkbuf_leaf_517_clk_core`` (249.642, 188.73)
    * - ``u_cluster1``
      - VSS
-     - 3.68 (0.584%)
-     - 4.60
+     - 3.65 (0.579%)
+     - 4.56
      - 6.30
-     - 1.70
+     - 1.74
      - ``clkbuf_leaf_519_clk_core`` (249.642, 187.92)
    * - ``u_cluster2``
      - VDD
-     - 4.56 (0.724%)
-     - 5.70
+     - 4.52 (0.717%)
+     - 5.65
      - 6.30
-     - 0.60
+     - 0.65
      - ``clkbuf_leaf_517_clk_core`` (249.642, 188.73)
    * - ``u_cluster2``
      - VSS
-     - 3.68 (0.584%)
-     - 4.60
+     - 3.65 (0.579%)
+     - 4.56
      - 6.30
-     - 1.70
+     - 1.74
      - ``clkbuf_leaf_519_clk_core`` (249.642, 187.92)
    * - ``u_cluster3``
      - VDD
-     - 4.56 (0.724%)
-     - 5.70
+     - 4.52 (0.717%)
+     - 5.65
      - 6.30
-     - 0.60
+     - 0.65
      - ``clkbuf_leaf_517_clk_core`` (249.642, 188.73)
    * - ``u_cluster3``
      - VSS
-     - 3.68 (0.584%)
-     - 4.60
+     - 3.65 (0.579%)
+     - 4.56
      - 6.30
-     - 1.70
+     - 1.74
      - ``clkbuf_leaf_519_clk_core`` (249.642, 187.92)
    * - both levels, worst of each
      - VDD
-     - 13.84 (2.197%)
-     - 17.30
+     - 13.68 (2.171%)
+     - 17.10
      - 18.90
-     - 1.60
+     - 1.80
      - sum
    * - both levels, worst of each
      - VSS
-     - 13.31 (2.113%)
-     - 16.64
+     - 13.16 (2.089%)
+     - 16.45
      - 18.90
-     - 2.26
+     - 2.45
      - sum
 
 Cluster nodes are in the cluster's own coordinates, and the top's in the
@@ -237,21 +238,20 @@ cluster, a cluster's worst beside its register files in the north-east
 corner), so the sum is an upper bound. Every instance and both rails are
 within their shares.
 
-The top's figures come from its whole sign-off run of the closure run, and
+The top's figures come from its whole sign-off run in the release run of 1.1, and
 the four instances' from ``make ir-instances`` on the same layouts (commit
-a67ab82; the runs of ``u_cluster2`` and ``u_cluster3`` made again by hand after
-the disk filled, as *Runs*, section *Closure*, says). All four instances give
-the same worst drop, 4.56 mV on VDD and 3.68 mV on VSS, at the same clock-tree
-buffers in the north-east corner. The clock network switches the same way in
+ac80882, in the build folder whose final DEFs equal the release run's). All
+four instances give the same worst drop, 4.52 mV on VDD and 3.65 mV on VSS, at
+the same clock-tree buffers in the north-east corner. The clock network switches the same way in
 every instance and is the largest load there, so the instances' different data
 activity moves their total power by 0.1 mW and their worst node by less than
 0.01 mV.
 
 ``make ir-instances`` also adds the top grid's drop at each instance's own
 supply point to the instance's drop, scales the sum by 1.25 and holds it to the
-3% per rail. The worst is ``u_cluster0`` on VDD, 17.3 mV or 2.75% (9.28 mV of
-the top's and 4.56 mV of its own at peak), and ``u_cluster2`` on VSS, 16.6 mV
-or 2.64%. The maps of the four instances at 1.25 times peak, against the
+3% per rail. The worst is ``u_cluster0`` on VDD, 17.1 mV or 2.71% (9.16 mV of
+the top's and 4.52 mV of its own at peak), and ``u_cluster2`` on VSS, 16.5 mV
+or 2.61%. The maps of the four instances at 1.25 times peak, against the
 cluster's share, are ``runs/ir_u_cluster0.png`` to ``runs/ir_u_cluster3.png``,
 and the top's map against its share is ``runs/ir_mud_top.png``.
 
