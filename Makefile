@@ -7,6 +7,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD        ?= build
 THREADS      ?= 8
+PORT_BRANCH  ?= 1
 VIEW_STAGE   ?= 6_final
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -37,8 +38,8 @@ BLOCK_LIBS_mud_top     = $(foreach c,SS FF TT,$(CLUSTER_VIEWS)/mud_cluster_$(c).
 # stages and their scripts
 STAGES = 2_floorplan 3_place 4_cts 5_route 5_1_eco
 SCRIPTS_2_floorplan = flow/common/setup.tcl flow/%/floorplan.tcl flow/%/pdn.tcl flow/scan/swap.tcl
-SCRIPTS_3_place     = flow/common/setup.tcl flow/%/place.tcl flow/common/place.tcl flow/scan/stitch.tcl
-SCRIPTS_4_cts       = flow/common/setup.tcl flow/%/cts.tcl flow/common/cts.tcl flow/scan/restitch.tcl
+SCRIPTS_3_place     = flow/common/setup.tcl flow/%/place.tcl flow/common/place.tcl flow/scan/stitch.tcl flow/common/spares.tcl
+SCRIPTS_4_cts       = flow/common/setup.tcl flow/%/cts.tcl flow/common/cts.tcl flow/scan/restitch.tcl $$(wildcard flow/%/port_branch.tcl)
 SCRIPTS_5_route     = flow/common/setup.tcl flow/%/route.tcl flow/common/route.tcl
 SCRIPTS_5_1_eco     = flow/common/setup.tcl flow/%/eco.tcl $(wildcard flow/common/eco.tcl) $$(wildcard flow/%/balance.tcl)
 SCRIPTS_6_final     = flow/common/setup.tcl flow/common/final.tcl
@@ -81,6 +82,7 @@ $(foreach s,3_place 4_cts 5_route 5_1_eco 6_final,$(eval $(call stage_stamp,$(s)
 
 # environment of the layout sessions
 layout_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(THREADS) \
+	FLOW_PORT_BRANCH=$(PORT_BRANCH) \
 	FLOW_SDC=constraints/$(1).func.sdc FLOW_HOOKS=$(PNR_HOOKS) \
 	FLOW_MACRO_LEFS="$(foreach m,$(MACROS_$(1)),$(KIT_LEF)/$(m).lef) $(BLOCK_LEFS_$(1))" \
 	FLOW_MACRO_LIBS="$(foreach m,$(MACROS_$(1)),$(BUILD)/macros/$(m).lib)" \

@@ -16,12 +16,14 @@ KINDS = [
     "port buffers",
     "ties",
     "others",
+    "spares",
     "taps and end caps",
     "fill and decap",
     "macros and blocks",
 ]
-# Sign-off counts placed cells without fill, decap, taps and macros.
-UNCOUNTED = {"taps and end caps", "fill and decap", "macros and blocks"}
+# Sign-off counts placed cells without fill, decap, taps and macros. The placed-cell goals leave the spare
+# groups out too, so they stand as a kind of their own.
+UNCOUNTED = {"spares", "taps and end caps", "fill and decap", "macros and blocks"}
 
 # Names that the flow's steps give the cells they add, by the step that adds them.
 ADDED_NAMES = [
@@ -136,6 +138,8 @@ def classify(name, master, synthesized, port_names, blocks):
         return "taps and end caps"
     if master.startswith(("FILLER", "DECAP")):
         return "fill and decap"
+    if name.startswith("spare_g"):
+        return "spares"
     if master.startswith(("TIEHI", "TIELO")):
         return "ties"
     if name in synthesized:

@@ -378,6 +378,57 @@ if {$stage eq "5_route"} {
     puts "note: signal layers are judged once the level is routed"
 }
 
+# spare groups
+# Every group is whole and fixed, and every row point lies within 30 um of a group's centre. Rows are
+# sampled every 1 um along and every fourth row across. The DEF carries no dont_touch, so the flow's log
+# shows that instead.
+set spare_members {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_g[0-9]+)_} [$inst getName] match group]} {
+        dict lappend spare_members $group $inst
+    }
+}
+set spare_centres {}
+set spare_faults {}
+dict for {group members} $spare_members {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend spare_faults "[$inst getName] not fixed"
+        }
+    }
+    if {[llength $members] != 22} {
+        lappend spare_faults "$group has [llength $members] cells"
+    }
+    lappend spare_centres [list [um [expr {$sum_x / [llength $members]}]] [um [expr {$sum_y / [llength $members]}]]]
+}
+set farthest 0.0
+set farthest_at {}
+set row_index 0
+foreach row [$block getRows] {
+    if {[incr row_index] % 4} continue
+    set box [$row getBBox]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    for {set x [um [$box xMin]]} {$x <= [um [$box xMax]]} {set x [expr {$x + 1.0}]} {
+        set nearest 1e30
+        foreach centre $spare_centres {
+            set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_at [format "(%.1f, %.1f)" $x $y]
+        }
+    }
+}
+judge [expr {[llength $spare_centres] > 0 && [llength $spare_faults] == 0}] \
+    "[llength $spare_centres] spare groups whole and fixed ([llength $spare_faults] faults: [lrange $spare_faults 0 4])"
+judge [expr {[llength $spare_centres] > 0 && $farthest <= 30.0}] \
+    [format "every row point within 30 um of a spare group (farthest %.1f um, at %s)" $farthest $farthest_at]
+
 # scan chains
 # Each chain runs from its scan_in port through SI and QN to its scan_out port.
 set chains [expr {$level eq "mud_cluster" ? {0 1 2 3 4 5 6 7} : {32 33 34 35 36 37}}]
@@ -426,13 +477,29 @@ foreach k $chains {
     puts "chain $k: $length flops"
 }
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr scan_flops
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
 judge [expr {[llength $broken] == 0 && $on_chain == $scan_flops}] \
     "[llength $chains] chains hold $on_chain of $scan_flops scan flops ([llength $broken] broken: $broken)"
+
+# spare flops off the chains, by the count that the list of unscanned flops gives
+set spare_listed -1
+set listing [open scripts/unscanned_flops.txt]
+foreach line [split [read $listing] "\n"] {
+    if {[llength $line] >= 3 && [lindex $line 0] eq $level && [lindex $line 1] eq "spare_*"} {
+        set spare_listed [lindex $line 2]
+    }
+}
+close $listing
+judge [expr {$spare_flops == $spare_listed}] "$spare_flops spare flops off the chains ($spare_listed listed)"
 
 if {$failures} {
     puts "floorplan check: $failures failed"

@@ -13,6 +13,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# give the port registers' branches the depth of the average sink
+if {[info exists port_branch_buffer] && $::env(FLOW_PORT_BRANCH)} {
+    source flow/mud_cluster/port_branch.tcl
+}
+
 # restitch the scan chains by clock leaf
 # The chains were stitched by location before the tree existed, and hops between leaves would need hold
 # buffers.

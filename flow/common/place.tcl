@@ -82,8 +82,14 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $test_ports]
 repair_design
 set_case_analysis 0 [get_ports $test_ports]
+
+# add the spare groups and fix them in place
+source flow/common/spares.tcl
 detailed_placement
 foreach inst $port_registers {
+    $inst setPlacementStatus FIRM
+}
+foreach inst $spare_insts {
     $inst setPlacementStatus FIRM
 }
 repair_timing -setup

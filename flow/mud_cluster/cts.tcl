@@ -7,6 +7,7 @@ run_hook cts
 
 set max_skew 30.0
 set hold_margin 5.0
+set port_branch_buffer BUFx4_ASAP7_75t_SL
 set scan_chains {{clk_core 0 8}}
 set scan_sync_pattern *sync*.first*
 

@@ -12,5 +12,8 @@ set scan_sync_pattern *sync*.first*
 set test_ports {scan_en test_mode}
 set edge_registers 1
 set edge_skip_ports {clk_core test_mode}
+set spare_pitch 40.0
+set spare_reach 27.0
+set spare_clock clk_core
 
 source flow/common/place.tcl
