@@ -14,14 +14,15 @@ $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb ;
 equiv_libs = $(foreach v,RVT LVT SLVT,$(wildcard $(KIT_LIB)/asap7sc7p5t_*_$(v)_SS_nldm_2*.lib*)) \
 	$(foreach m,$(MACROS_$(1)),$(BUILD)/macros/$(m).lib)
 
-# proof of one netlist against the RTL: target, level, netlist
+# proof of one netlist against the RTL: target, level, netlist, and for a changed copy its stages, its RTL
+# and the netlist that stands for that RTL
 # The include comes before the level settings, so these are expanded when the proof runs.
 define equiv_proof
 $(1): $(3) tools/equiv/$(2).yaml tools/equiv/prove.sh scripts/equiv_netlist.py
-	EQUIV_LEVEL=$(2) EQUIV_NAME=$(lastword $(subst -, ,$(1))) EQUIV_NETLIST=$(3) \
-	EQUIV_RUN=$(EQUIV_DIR)/$(2)/$(lastword $(subst -, ,$(1))) EQUIV_STAGES=$(BUILD)/$(2)/stages \
+	EQUIV_LEVEL=$(2) EQUIV_NAME=$(patsubst equiv-%,%,$(1)) EQUIV_NETLIST=$(3) \
+	EQUIV_RUN=$(EQUIV_DIR)/$(2)/$(patsubst equiv-%,%,$(1)) EQUIV_STAGES=$(or $(4),$(BUILD)/$(2)/stages) \
 	EQUIV_JOB=tools/equiv/$(2).yaml EQUIV_LIBS="$$(call equiv_libs,$(2))" EQUIV_BLACKBOXES="$$(BLACKBOXES_$(2))" \
-	EQUIV_RTL="$$(RTL_$(2))" EQUIV_THREADS=$(EQUIV_THREADS) SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" PYTHON="$$(PYTHON)" \
+	EQUIV_RTL="$(or $(5),$$(RTL_$(2)))" EQUIV_GOLDEN=$(6) EQUIV_THREADS=$(EQUIV_THREADS) SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" PYTHON="$$(PYTHON)" \
 	tools/equiv/prove.sh
 endef
 $(eval $(call equiv_proof,equiv-cluster-synth,mud_cluster,$(EQUIV_SYNTH_mud_cluster)))

@@ -47,12 +47,24 @@ if ! $SYNTH ref "${ref_options[@]}" -o "$run/in/ref.v" $EQUIV_RTL > "$run/ref.lo
     exit 1
 fi
 
+# compare with a synthesized netlist in place of the RTL, where one is given
+# A metal-only change keeps the base's cells, so its final netlist is compared with the synthesis of the
+# changed RTL, and the base synthesis's stages, which describe other RTL, are no hints for it.
+if [[ -n ${EQUIV_GOLDEN:-} ]]; then
+    $PYTHON scripts/equiv_netlist.py --top "$level" --drop-port scan_out --drop-unconnected "$EQUIV_GOLDEN" "$run/in/ref.v"
+    rm -rf "$run/in/stages"
+fi
+
 # copy the netlist without the scan outputs and the fillers, decaps and taps
 $PYTHON scripts/equiv_netlist.py --top "$level" --drop-port scan_out --drop-unconnected "$EQUIV_NETLIST" "$run/in/net.v"
 
 # complete the job with threads and libraries
 {
-    cat "$EQUIV_JOB"
+    if [[ -n ${EQUIV_GOLDEN:-} ]]; then
+        grep -v '^hints:' "$EQUIV_JOB"
+    else
+        cat "$EQUIV_JOB"
+    fi
     echo
     echo "threads: $EQUIV_THREADS"
     liberty=$(printf "'%s', " "${libs[@]}")
