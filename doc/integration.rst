@@ -270,7 +270,7 @@ configuration after every ``rst_core_n``. ``irq`` is a level, registered on
      - ADMM penalty and step, taken at each accepted channel header
    * - ``0x014``
      - ``STATUS``
-     - sticky error and MBIST bits, write one to clear
+     - sticky error, MBIST and drain bits, write one to clear
    * - ``0x018``
      - ``IRQ_EN``
      - one enable per ``STATUS`` bit
@@ -325,6 +325,30 @@ and the samples are never held off at a slot boundary. Detection takes
 3.5 times the wait that built it. An MBIST request finishes every slot whose
 channel has begun and then holds both streams for the whole run, so request
 it only when you can stop the carrier.
+
+Changing the slot format
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SLOT_CFG`` takes a write only while ``CTRL.DET_EN`` is zero and every
+physical slot is free, so you change the carrier's slot format between two
+slots, with the detector drained. Release 1.2 adds ``STATUS.DRAINED`` for this
+by a metal-only change. The bit is set in the cycle in which the detector
+becomes idle after traffic, and it raises ``irq`` when ``IRQ_EN.DRAINED`` is
+set. The sequence is:
+
+#. While the last slot of the old format is still being detected, write one
+   to ``STATUS.DRAINED``, because an earlier drain may have left it set.
+#. Stop both senders at the end of that slot: the channel sender after its
+   last bundle and the sample sender after its last subcarrier.
+#. Set ``IRQ_EN.DRAINED`` and wait for ``irq``, or poll ``STATUS`` until
+   ``DRAINED`` reads one. ``DRAINED`` marks the change to idle, not the idle
+   state, so a clear that lands after the drain leaves it at zero for good.
+   If you cannot be sure that the clear came first, read ``FREE_SLOTS``
+   after the senders have stopped: 64 means that the slots are free already,
+   which is all that ``SLOT_CFG`` asks, and you need not wait.
+#. Clear ``CTRL.DET_EN``, then write ``SLOT_CFG``, ``RHO`` and ``GAMMA``.
+#. Set ``CTRL.DET_EN``, write one to ``STATUS.DRAINED`` to clear it, and
+   start both senders with the first slot of the new format.
 
 
 TDO timing

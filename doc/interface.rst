@@ -286,6 +286,9 @@ Where requests meet
    * - APB write of one to a ``STATUS`` bit, and hardware setting it in the
        same cycle
      - The bit stays set.
+   * - APB write of one to ``STATUS.DRAINED``, and the detector becoming
+       idle in the same cycle (release 1.2)
+     - ``DRAINED`` stays set, as the other bits do.
    * - APB write of ``RHO`` or ``GAMMA``, and a channel header accepted while
        the write crosses into ``clk_core``
      - The bundle takes either the old or the new value, and uses that one
@@ -371,14 +374,15 @@ as zero.
      - RW1C
      - 0
      - 0 ``SMP_LAST_ERR``, 1 ``CHN_LAST_ERR``, 2 ``CHN_INDEX_ERR``,
-       3 ``MBIST_DONE``, 4 ``MBIST_FAIL``. Writing one clears a bit. A bit that
-       hardware sets in the cycle of a clearing write stays set.
+       3 ``MBIST_DONE``, 4 ``MBIST_FAIL``, 5 ``DRAINED`` (release 1.2).
+       Writing one clears a bit. A bit that hardware sets in the cycle of a
+       clearing write stays set.
    * - ``0x018``
      - ``IRQ_EN``
      - RW
      - 0
-     - 4:0, one enable per ``STATUS`` bit. ``irq`` is high while any enabled
-       ``STATUS`` bit is set.
+     - 5:0, one enable per ``STATUS`` bit (bit 5 from release 1.2). ``irq``
+       is high while any enabled ``STATUS`` bit is set.
    * - ``0x01C``
      - ``MBIST_CTRL``
      - WO
@@ -401,6 +405,16 @@ as zero.
      - RO
      - 64
      - 6:0 free physical bundle slots.
+
+Release 1.2 adds ``STATUS.DRAINED`` and its enable, ``IRQ_EN`` bit 5, by a
+metal-only change. In release 1.1 bit 5 of both registers reads zero.
+``DRAINED`` is set in the cycle in which the detector becomes idle, which is
+when every physical slot is free and nothing is held in the channel path, the
+issue control, the gain unit or the output buffer. This is the condition that
+lets MBIST start. Samples that wait for the next slot's channel do not keep
+the detector busy. The idle state from reset sets nothing. With
+``IRQ_EN.DRAINED`` set, ``irq`` rises within 10 ``pclk`` cycles of the drain's
+last output beat.
 
 Memory numbering for ``MBIST_STATUS``: cluster ``c`` has memories ``18c`` to
 ``18c+17`` (channel 0 to 5, inverse 6 to 8, state 9 to 17), and the top has 72

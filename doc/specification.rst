@@ -369,6 +369,15 @@ whole bundle uses that one value.
 slot is free, so no slot is ever framed by two values. A write at any other
 time gets ``pslverr`` and has no effect.
 
+Release 1.2 adds ``STATUS.DRAINED`` by a metal-only change, so that firmware
+can wait on ``irq`` for the detector to drain before it changes ``SLOT_CFG``.
+The register block keeps the previous cycle's value of ``det_idle``, the idle
+condition that lets MBIST start (see `Memory test`_), and sets ``DRAINED`` in
+the cycle in which ``det_idle`` rises. The kept value resets to one, because
+the detector is idle from reset on, so reset sets nothing. As for the other
+``STATUS`` bits, a set in the cycle of a clearing write wins, and ``IRQ_EN``
+bit 5 enables the bit on ``irq``.
+
 With 41 bundles a slot, 23 bundles of the next slot can be loaded and
 inverted while the current slot is detected. A physical slot is freed only
 after the output buffer has sent the last beat that uses it, which is in the

@@ -26,13 +26,15 @@ def main():
     pending = pending_keys(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending")
     failures = 0
 
-    for level in ("mud_cluster", "mud_top"):
+    levels = sys.argv[3:] or ["mud_cluster", "mud_top"]
+    for level in levels:
         reports = build / level / "reports"
 
-        # count router violations of the last routing pass
-        drc = reports / "eco_drc.rpt"
-        if not drc.exists():
-            drc = reports / "route_drc.rpt"
+        # count router violations of the last routing pass: a metal-only change, the ECO, or the route
+        for name in ("metal_drc.rpt", "eco_drc.rpt", "route_drc.rpt"):
+            drc = reports / name
+            if drc.exists():
+                break
         if not drc.exists():
             print(f"check_route: {level}: {drc} is missing")
             failures += 1

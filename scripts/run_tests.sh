@@ -35,6 +35,14 @@ step() {
 step flow 8 - yes "make final THREADS=8"
 step route_gate 1 flow no "python3 scripts/check_route.py build signoff/pending"
 
+# The STATUS.DRAINED change: its metal-only stage on the base's top, with the route gate, its equivalence
+# with the patched RTL, and the patched bench
+step drained_flow 4 flow yes "make drained-final THREADS=8"
+step drained_route_gate 1 drained_flow no "python3 scripts/check_route.py build signoff/pending mud_top_drained"
+step drained_equivalence 4 drained_flow yes "make equiv-drained-final THREADS=8 EQUIV_THREADS=4"
+# Making the patched sources touches no stage stamp, so it may run beside the flow's make.
+step drained_bench 2 - no "make drained-sources && signoff run signoff/mud_top_drained.toml -j 4 --only lock,design,bench --out build/ci/signoff_drained_bench"
+
 # Equivalence of each level's synthesized and final netlists with the RTL
 step equivalence 4 flow yes "make equiv THREADS=8 EQUIV_THREADS=4"
 

@@ -145,6 +145,8 @@ def main():
     parser.add_argument("--reasons", required=True, help="reason for each unscanned flop, by instance pattern")
     parser.add_argument("--block", required=True, help="hardened block: module and chain count, as NAME:CHAINS")
     parser.add_argument("--top", required=True, help="top: module and chain count, as NAME:CHAINS")
+    parser.add_argument("--top-rows", help="level name of the top's reason lines, for a changed copy of the top")
+    parser.add_argument("--ignore-rows", action="append", default=[], help="level name of reason lines to leave out")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -153,12 +155,15 @@ def main():
             sys.exit(f"scan share: FAIL {path} is missing")
     block, block_chains = args.block.split(":")
     top, top_chains = args.top.split(":")
+    top_rows = args.top_rows or top
     kinds = read_storage_cells(args.lib)
     if "flop" not in kinds.values():
         sys.exit("scan share: FAIL the Liberty files describe no flop")
     classes = read_macro_classes(args.lef)
     reasons = read_reasons(args.reasons)
+    reasons = [row for row in reasons if row["level"] not in args.ignore_rows]
     for row in reasons:
+        row["level"] = top if row["level"] == top_rows else row["level"]
         if row["level"] not in (block, top):
             sys.exit(f"scan share: FAIL reason line {row['line']} names level {row['level']}")
 
