@@ -41,7 +41,7 @@ SCRIPTS_2_floorplan = flow/common/setup.tcl flow/%/floorplan.tcl flow/%/pdn.tcl 
 SCRIPTS_3_place     = flow/common/setup.tcl flow/%/place.tcl flow/common/place.tcl flow/scan/stitch.tcl flow/common/spares.tcl
 SCRIPTS_4_cts       = flow/common/setup.tcl flow/%/cts.tcl flow/common/cts.tcl flow/scan/restitch.tcl $$(wildcard flow/%/port_branch.tcl)
 SCRIPTS_5_route     = flow/common/setup.tcl flow/%/route.tcl flow/common/route.tcl
-SCRIPTS_5_1_eco     = flow/common/setup.tcl flow/%/eco.tcl $(wildcard flow/common/eco.tcl) $$(wildcard flow/%/balance.tcl)
+SCRIPTS_5_1_eco     = flow/common/setup.tcl flow/%/eco.tcl $(wildcard flow/common/eco.tcl) $$(wildcard flow/%/balance.tcl) $$(wildcard flow/%/trim.tcl)
 SCRIPTS_6_final     = flow/common/setup.tcl flow/common/final.tcl
 PREVIOUS_3_place = 2_floorplan
 PREVIOUS_4_cts   = 3_place
@@ -200,7 +200,7 @@ early: place
 # The top's run reads the cluster's report, so it starts only after the cluster's run has ended. Under make -j2
 # the top's layout runs beside the cluster's sign-off. Each level's exit status is kept, so that every part
 # runs even when an earlier one fails, and the target fails at the end if any did.
-SIGNOFF_CHECKS ?= analysis netlist-sims equiv
+SIGNOFF_CHECKS ?= analysis netlist-sims equiv drained-checks
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_FLAGS  ?=
 SIGNOFF_STATUS  = $(BUILD)/signoff_status
@@ -210,16 +210,21 @@ $(SIGNOFF_STATUS)/mud_cluster: cluster-final cluster-views FORCE
 $(SIGNOFF_STATUS)/mud_top: top-final top-views $(SIGNOFF_STATUS)/mud_cluster FORCE
 	@mkdir -p $(@D)
 	signoff run signoff/mud_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $@
+# The change's run reads the base's frozen top and the cluster's report, so it follows the top's run.
+$(SIGNOFF_STATUS)/mud_top_drained: drained-final $(SIGNOFF_STATUS)/mud_top FORCE
+	@mkdir -p $(@D)
+	signoff run signoff/mud_top_drained.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $@
 signoff-cluster: $(SIGNOFF_STATUS)/mud_cluster
 signoff-top:     $(SIGNOFF_STATUS)/mud_top
-signoff: $(SIGNOFF_STATUS)/mud_cluster $(SIGNOFF_STATUS)/mud_top
+signoff-drained: $(SIGNOFF_STATUS)/mud_top_drained
+signoff: $(SIGNOFF_STATUS)/mud_cluster $(SIGNOFF_STATUS)/mud_top $(SIGNOFF_STATUS)/mud_top_drained
 	status=0; \
 	$(MAKE) $(SIGNOFF_CHECKS) || status=1; \
-	for level in mud_cluster mud_top; do \
+	for level in mud_cluster mud_top mud_top_drained; do \
 		[ "$$(cat $(SIGNOFF_STATUS)/$$level)" = 0 ] || { echo "signoff: $$level did not pass"; status=1; }; \
 	done; \
 	exit $$status
-.PHONY: signoff-cluster signoff-top
+.PHONY: signoff-cluster signoff-top signoff-drained
 
 ci: final equiv check early
 

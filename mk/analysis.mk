@@ -14,8 +14,9 @@ analysis: flat-timing slvt-share clock-report consensus-latency ir-instances cel
 
 # netlist and parasitics of each level, redone when the database is newer or another one
 # FLAT_BUILD names the build folder whose layouts are timed, which is only read.
+# FLAT_DB_<level> names another final database for a level, such as a changed copy of the top.
 FLAT_BUILD ?= $(BUILD)
-flat_db = $(firstword $(wildcard $(FLAT_BUILD)/$(1)/6_final.odb) $(FLAT_BUILD)/$(1)/5_route.odb)
+flat_db = $(or $(FLAT_DB_$(1)),$(firstword $(wildcard $(FLAT_BUILD)/$(1)/6_final.odb) $(FLAT_BUILD)/$(1)/5_route.odb))
 $(ANALYSIS_FLAT)/%.spef: FORCE
 	@mkdir -p $(@D)
 	@if [ -f $@ ] && [ $@ -nt $(call flat_db,$*) ] && [ $@ -nt scripts/flat_timing.tcl ] && \

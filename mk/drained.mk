@@ -109,3 +109,13 @@ drained-netlist-sims: $(DRAINED_LAYOUT)/6_final.v $(DRAINED_DESIGN)
 		RTL_mud_top="$(DRAINED_RTL)" SCAN_SHARE_DIR=$(BUILD)/netsim_drained SCAN_SHARE_TOP=$(DRAINED_LAYOUT)/6_final.v \
 		SCAN_SHARE_ROWS=mud_top_drained SCAN_SHARE_IGNORE=mud_top
 .PHONY: drained-netlist-sims
+
+# flat timing across the levels with the change's top
+drained-flat-timing: $(DRAINED_LAYOUT)/6_final.odb
+	$(MAKE) flat-timing ANALYSIS=$(BUILD)/analysis_drained FLAT_DB_mud_top=$(DRAINED_LAYOUT)/6_final.odb
+
+# the change's checks beside its sign-off
+drained-checks: drained-flat-timing drained-netlist-sims equiv-drained-final
+	$(PYTHON) scripts/eco_diff.py $(BUILD)/mud_top/6_final.def $(DRAINED_LAYOUT)/6_final.def | tee $(BUILD)/eco/drained/eco_diff.txt
+.NOTPARALLEL: drained-checks
+.PHONY: drained-flat-timing drained-checks

@@ -143,8 +143,10 @@ lassign [report_violations "after the threshold swaps"] setup hold slews caps fa
 # that leaves violations is followed by another, on the new extraction.
 set round 0
 set balance_pending [info exists balance_script]
-while {($balance_pending || $setup < 0 || $hold < 0 || $slews || $caps || $fanouts) && $round < $eco_rounds} {
+set trim_pending [info exists trim_script]
+while {($balance_pending || $trim_pending || $setup < 0 || $hold < 0 || $slews || $caps || $fanouts) && $round < $eco_rounds} {
     incr round
+    set trim_round [expr {$trim_pending && $setup >= 0 && $hold >= 0 && !$slews && !$caps && !$fanouts}]
     set routed [dict create]
     foreach inst [$block getInsts] {
         dict set routed [$inst getName] [cell_state $inst]
@@ -161,49 +163,57 @@ while {($balance_pending || $setup < 0 || $hold < 0 || $slews || $caps || $fanou
         set balance_pending 0
     }
 
-    # repair the limits first, on the test ports' trees too
-    set barred [get_lib_cells -quiet -filter "dont_use == 1" */*_ASAP7_75t_SL]
-    set_dont_use *_ASAP7_75t_SL
-    unset_case_analysis [get_ports $test_ports]
-    repair_design
-    set_case_analysis 0 [get_ports $test_ports]
-    unset_dont_use *_ASAP7_75t_SL
-    set_dont_use $barred
+    # give back surplus hold pads once timing is clean, in a round of its own
+    # The trim reads the slack of the extracted wires, which the repairs below would leave stale.
+    if {$trim_round} {
+        source $trim_script
+        set trim_pending 0
+    } else {
+        # repair the limits first, on the test ports' trees too
+        set barred [get_lib_cells -quiet -filter "dont_use == 1" */*_ASAP7_75t_SL]
+        set_dont_use *_ASAP7_75t_SL
+        unset_case_analysis [get_ports $test_ports]
+        repair_design
+        set_case_analysis 0 [get_ports $test_ports]
+        unset_dont_use *_ASAP7_75t_SL
+        set_dont_use $barred
 
-    # take the hold buffers off input paths that miss setup
-    # Hold repair before routing pads the input paths against the reference register of its own session,
-    # and some come out well over the hold margin while their setup fails. Those paths lose their hold
-    # buffers here, and the hold repair below pads them again on extracted wires.
-    set surplus {}
-    foreach port [get_ports -filter "direction == input"] {
-        set port_setup [get_property $port slack_max]
-        set port_hold [get_property $port slack_min]
-        if {$port_setup eq "" || $port_hold eq "" || $port_setup >= $setup_margin || $port_hold < $hold_margin + 2.0} continue
-        set net [[$block findBTerm [get_full_name $port]] getNet]
-        while {$net ne "NULL"} {
-            set loads {}
-            foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal]} {
-                    lappend loads $iterm
+        # take the hold buffers off input paths that miss setup
+        # Hold repair before routing pads the input paths against the reference register of its own session,
+        # and some come out well over the hold margin while their setup fails. Those paths lose their hold
+        # buffers here, and the hold repair below pads them again on extracted wires.
+        set surplus {}
+        foreach port [get_ports -filter "direction == input"] {
+            set port_setup [get_property $port slack_max]
+            set port_hold [get_property $port slack_min]
+            if {$port_setup eq "" || $port_hold eq "" || $port_setup >= $setup_margin || $port_hold < $hold_margin + 2.0} continue
+            set net [[$block findBTerm [get_full_name $port]] getNet]
+            while {$net ne "NULL"} {
+                set loads {}
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isOutputSignal]} {
+                        lappend loads $iterm
+                    }
                 }
+                if {[llength $loads] != 1} break
+                set inst [[lindex $loads 0] getInst]
+                if {![string match BUF* [[$inst getMaster] getName]]} break
+                if {[string match hold* [$inst getName]]} {
+                    lappend surplus [$inst getName]
+                }
+                set net [[$inst findITerm Y] getNet]
             }
-            if {[llength $loads] != 1} break
-            set inst [[lindex $loads 0] getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} break
-            if {[string match hold* [$inst getName]]} {
-                lappend surplus [$inst getName]
-            }
-            set net [[$inst findITerm Y] getNet]
         }
-    }
-    if {[llength $surplus]} {
-        puts "ECO round $round: [llength $surplus] hold buffers taken off input paths that miss setup"
-        remove_buffers [get_cells $surplus]
-    }
+        if {[llength $surplus]} {
+            puts "ECO round $round: [llength $surplus] hold buffers taken off input paths that miss setup"
+            remove_buffers [get_cells $surplus]
+        }
 
-    repair_timing -setup -setup_margin $setup_margin
-    repair_hold $hold_margin
-    detailed_placement
+        repair_timing -setup -setup_margin $setup_margin
+        repair_hold $hold_margin
+        detailed_placement
+
+    }
 
     # free the wires of the touched nets
     set touched {}
