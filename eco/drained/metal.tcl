@@ -51,18 +51,19 @@ spare ${enable}_inv1   {A reset}                                          Y enab
 spare ${enable}_and2   {A enable_reset_n B drained_en_hold}               Y drained_en_next
 
 # irq: the old D or both new bits, out of reset
+# The old D of reg_irq comes late, so only its last two gates stand beside the register.
 spare ${irq}_or2       {A drained_n B drained_en_n}                       Y irq_drained_n
 spare ${irq}_aoi21     {A1 reset B irq_drained_n}                         Y irq_drained
-spare ${irq}_inv0      {A irq_old}                                        Y irq_old_n
 spare ${irq}_inv1      {A irq_drained}                                    Y irq_drained_n2
-spare ${irq}_nand2     {A irq_old_n B irq_drained_n2}                     Y irq_next
+spare ${read}_inv0     {A irq_old}                                        Y irq_old_n
+spare ${read}_nand2    {A irq_old_n B irq_drained_n2}                     Y irq_next
 join_pin {u_apb_regs.reg_irq$_SDFF_PP0_/D} irq_next
 
 # read data bit 5: the old D, or an access to either register with its bit set
 # The old D comes late through the read multiplexer, so it passes one OR gate only.
 spare ${read}_nor2     {A status_word_n B drained_n}                      Y read_status
 spare ${read}_aoi21    {A1 enable_word_n B drained_en_n}                  Y read_enable
-spare ${read}_inv0     {A access_n}                                       Y access
+spare ${irq}_inv0      {A access_n}                                       Y access
 spare ${read}_oai21    {A1 read_status A2 read_enable B access}           Y read_new_n
 spare ${read}_inv1     {A read_new_n}                                     Y read_new
 spare ${read}_or2      {A rdata5_old B read_new}                          Y rdata5_next
