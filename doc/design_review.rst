@@ -16,7 +16,11 @@ review of release 1.0 (its records, constraints, configurations, known
 weaknesses and pictures read, and one ``make signoff`` from an empty build
 folder run), and H1 to H5 from a review of the plan of release 1.1 against the
 design. K rows come from a review of the top's clock gates as the
-specification lists them, given only the requirements and that plan.
+specification lists them, given only the requirements and that plan. P1 and
+P2 come from a review of release 1.1, Q1 to Q4 from a review of the plan of
+release 1.2, and D1 to D5 from a review of the plan of the ``STATUS.DRAINED``
+change (the bit, its set condition, the patch and the metal-only scheme),
+given only the requirements and that plan.
 
 A covering test named as a bench run is a run of the top-level testbench,
 given by its ``+test`` and ``+case`` arguments as *Verification* lists them. A
@@ -496,3 +500,99 @@ and *Closure*).
      - The table, counted from the netlist, is the reference. The goal stays
        at 23.4 mW as stated for the release.
      - None.
+   * - P1
+     - Neither level holds a spare cell, so a functional fix found once the
+       base masks exist needs a new base and a whole sign-off.
+     - serious
+     - Spare groups in both bases of release 1.2 (*Spare cells* in the
+       specification), proven by the metal-only ``STATUS.DRAINED`` change.
+     - ``make check`` (spare reach and count), and the change's whole
+       sign-off run (``signoff/mud_top_drained.toml``) with its ``frozen``
+       check.
+   * - P2
+     - The cluster's port setup goal of +10 ps stood missed at +1.0 ps after
+       three attempts that did not try building the port registers' clock
+       branch to track the mean.
+     - serious
+     - The branch was built to the rule in the new base, and the sign-off
+       parasitics then show what the branch contributes. The hold pads on
+       the input paths were trimmed on extracted wires as a further attempt.
+       *Release 1.2* in *Runs* gives the figures.
+     - Sign-off ``slack`` sessions on each attempt's final cluster layout.
+   * - Q1
+     - A dont_touch spare flop stops the tree builder, so a base whose
+       spares are all dont_touch stops at the clock tree stage.
+     - serious
+     - Spare flops are fixed but not dont_touch, and hang on the ungated
+       ``clk_core`` tree with D, SI and SE tied low. Gates, buffers and ties
+       are dont_touch.
+     - The clock tree stage of both levels, and sign-off's ``clocks``,
+       ``constrained`` and ``crossings`` checks in the whole runs.
+   * - Q2
+     - Spare flops off the chains fail the scan checks, and a change that
+       wires only data and clock leaves its new flops unscanned.
+     - serious
+     - The floorplan and scan check and the scan share exempt unused spare
+       flops by the prefix ``spare_`` and an exact count, per level and for
+       the change. The change stitches its three flops into one top chain.
+     - ``make check``; ``make scan-share`` and the scan flush on the
+       change's netlist (``make drained-netlist-sims``).
+   * - Q3
+     - Sixty groups a cluster would break the placed-cell goal of 125,000.
+     - serious
+     - Groups on a grid of at most 40 um pitch (26 in a cluster, 49 at the
+       top), counted as a kind of their own and left out of the placed-cell
+       goals.
+     - ``make cell-kinds``.
+   * - Q4
+     - An interrupt at the end of a slot cannot pace the next slot's
+       configuration, because the next slot's headers are already in.
+     - serious
+     - The change is ``STATUS.DRAINED``, set when the detector becomes idle,
+       which serves the reconfiguration sequence of the integration notes.
+     - Bench run ``drained`` on ``ahead`` in the change's bench.
+   * - D1
+     - ``DRAINED`` marks the change to idle. A clearing write that lands after
+       the drain leaves the bit at zero while the detector stays idle, so
+       firmware that clears and then waits can wait for ever.
+     - serious
+     - The integration notes clear the bit while the last slot of the old
+       format is still in flight, and tell firmware that cannot be sure of
+       that order to read ``FREE_SLOTS`` after stopping the senders, since 64
+       is all that ``SLOT_CFG`` asks.
+     - None beyond the documented sequence. The bench run ``drained`` clears
+       the bit before the drain. No run starts the sequence with the
+       detector already idle.
+   * - D2
+     - Spare gates and ties are dont_touch, which bars reconnecting their
+       pins, so the change would stop at its first edit.
+     - minor
+     - The metal-only stage lifts dont_touch on each spare and tie net for
+       its edit and sets it again.
+     - The change's metal-only stage (``make drained-final``).
+   * - D3
+     - An OR of the new bits into the D inputs of ``reg_irq`` and
+       ``reg_rdata[5]`` without the reset and the access strobe differs
+       from the patched RTL in a reset and after a read.
+     - minor
+     - The patch gates the interrupt term with the core reset and the read
+       term with the access strobe and both address decodes.
+     - Equivalence of the change's final netlist with the patched RTL and
+       its synthesis (``make equiv-drained-final``, sign-off ``equiv``).
+   * - D4
+     - The three new registers keep their spare names and store the
+       complement, which name matching cannot pair.
+     - minor
+     - The equivalence checks pair registers by their next-state logic as
+       well as by name, which the change's runs show.
+     - ``make equiv-drained-final`` and sign-off ``equiv`` of the change.
+   * - D5
+     - After the change, three spare flops are on a chain, so the base's
+       exact count of unused spares fails, and one chain is three flops
+       longer with its inversion reversed.
+     - minor
+     - The change's scan checks expect three fewer unused spares, and the
+       flush reads each chain's length and polarity from the change's
+       netlist.
+     - ``make drained-netlist-sims`` (scan flush and scan share).
+

@@ -1291,6 +1291,65 @@ beside the lane array.
      - M1 to M9, M8 and M9 for supply only
 
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells from release 1.2, so that a
+functional fix after the base masks can be made in metal. A group is placed
+after global placement and before the clock tree, at a point of a regular
+grid over the standard-cell rows, and holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - ``SDFHx1_ASAP7_75t_R`` flip-flops
+     - 4
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``
+     - 1 each
+   * - ``INVx1``
+     - 2
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+   * - ``BUFx2``
+     - 2
+   * - ``HB1xp67``, ``HB2xp67``, ``HB4xp67`` delay cells
+     - 1 each
+   * - ``ICGx1`` clock gate
+     - 1
+   * - ``TIEHIx1`` and two ``TIELOx1``
+     - 3
+
+All cells are RVT and named ``spare_gNN_<cell>``. Every input is tied, the
+flip-flops' D, SI and SE low, and every output is open. The flip-flops hang
+on the level's ungated ``clk_core`` tree, so a change uses them without a
+clock edit and the tree that sign-off compares stays as it is. The cells are
+fixed in place. The gates, buffers, delay cells, clock gate and ties are
+dont_touch, and the flip-flops are not, because the tree builder refuses a
+dont_touch sink.
+
+The grid pitch is at most 40 um in both directions. A grid point over a macro
+or block moves to the nearest row point within half a pitch, or is dropped,
+and a group is added wherever a row point would stay more than 27 um from
+every group, so that every row point lies within 30 um of a group's centre
+after legalization. This gives 26 groups (572 cells) in a cluster and 49
+groups (1,078 cells) at the top, where the channel rows beside the clusters
+need groups of their own besides those over the spine.
+
+Unused spare flops are on no scan chain. The floorplan and scan check and the
+scan share exempt them by the prefix ``spare_`` and an exact count (104 in a
+cluster, 196 at the top). The placed-cell goals count the cells other than
+spares, and ``make cell-kinds`` lists the spares as a kind of their own.
+
+A metal-only change is a patch in ``eco/`` that names each spare it uses, the
+signal on each of its pins, and the base pins that move to new signals. A
+signal of the base is named by the pin whose net carries it. The stage
+``flow/eco/metal.tcl`` reads the base's final top database, makes the
+connections, routes the touched nets again and writes the change's final
+database in a build folder of its own.
+
+
 Power grid
 ----------
 

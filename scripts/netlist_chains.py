@@ -258,10 +258,11 @@ def main():
 
     rows = []
     failed = 0
+    chained_spares = 0
     for chain in range(args.chains):
         start = f"scan_in[{chain}]"
         try:
-            length, inverted, end, _ = tracer.trace(args.top, start)
+            length, inverted, end, members = tracer.trace(args.top, start)
         except ValueError as error:
             print(f"netlist chains: FAIL {error}")
             failed += 1
@@ -271,17 +272,25 @@ def main():
             failed += 1
             continue
         rows.append((chain, length, inverted))
+        chained_spares += sum(1 for member in members if str(member).split("/")[-1].lstrip("\\").startswith("spare_"))
         print(f"chain {chain}: {length} flops, {'inverting' if inverted else 'non-inverting'}", flush=True)
 
-    # every scan flop of the level must sit on a chain
+    # every scan flop of the level must sit on a chain, but the spares, which the scan share counts
     total = sum(length for _, length, _ in rows)
     flops = 0
+    spares = 0
     for module in modules.values():
-        count = sum(1 for cell, _, _ in module.instances if SCAN_CELL.match(cell))
         uses = sum(1 for other in modules.values() for cell, _, _ in other.instances if cell == module.name)
-        flops += count * (uses if module.name != args.top else 1)
-    print(f"netlist chains: {total} flops on {len(rows)} chains, {flops} scan flops in the netlist")
-    if not failed and total != flops:
+        copies = uses if module.name != args.top else 1
+        for cell, name, _ in module.instances:
+            if SCAN_CELL.match(cell):
+                if name.lstrip("\\").startswith("spare_"):
+                    spares += copies
+                else:
+                    flops += copies
+    print(f"netlist chains: {total} flops on {len(rows)} chains, {flops} scan flops in the netlist "
+          f"and {spares} spare flops, {chained_spares} of them on chains")
+    if not failed and total != flops + chained_spares:
         print("netlist chains: FAIL some scan flops are on no chain")
         failed += 1
 

@@ -11,6 +11,19 @@ if {$unplaced > 0} {
     error "final: $unplaced instances are not placed"
 }
 
+# give each net a name that no instance has
+# Netlist readers keep cells and nets in one namespace, and a spare group's tie nets are named after
+# their tie cells.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed apart from the instances of their names"
+
 # write the database and the netlist
 save_stage 6_final
 write_verilog $build/6_final.v
