@@ -119,3 +119,24 @@ drained-checks: drained-flat-timing drained-netlist-sims equiv-drained-final
 	$(PYTHON) scripts/eco_diff.py $(BUILD)/mud_top/6_final.def $(DRAINED_LAYOUT)/6_final.def | tee $(BUILD)/eco/drained/eco_diff.txt
 .NOTPARALLEL: drained-checks
 .PHONY: drained-flat-timing drained-checks
+
+# hand-off views of the changed top, one session a corner
+DRAINED_VIEWS = $(DRAINED_LAYOUT)/views
+$(DRAINED_VIEWS)/mud_top.lef: $(DRAINED_LAYOUT)/6_final.odb flow/common/views.tcl constraints/mud_top.func.sdc
+	@mkdir -p $(@D)
+	for corner in slow fast typical; do \
+		$(call layout_env,mud_top) FLOW_BUILD=$(DRAINED_LAYOUT) FLOW_CORNERS=$$corner FLOW_VIEW_STAGE=6_final \
+		SDC_NO_DRIVERS=1 $(PNR) flow/common/views.tcl 2>&1 | tee $(DRAINED_LAYOUT)/logs/views_$$corner.log || exit 1; \
+	done
+$(foreach f,mud_top.v mud_top.sdc $(foreach c,SS TT FF,mud_top_$(c).lib mud_top_$(c).spef),$(DRAINED_VIEWS)/$(f)): \
+	$(DRAINED_VIEWS)/mud_top.lef
+$(DRAINED_VIEWS)/mud_top_power.v $(DRAINED_VIEWS)/mud_top.shift.sdc &: $(DRAINED_VIEWS)/mud_top.lef \
+		flow/common/views_handoff.tcl constraints/mud_top.shift.sdc
+	$(call layout_env,mud_top) FLOW_BUILD=$(DRAINED_LAYOUT) FLOW_CORNERS=slow FLOW_VIEW_STAGE=6_final SDC_NO_DRIVERS=1 \
+		$(PNR) flow/common/views_handoff.tcl 2>&1 | tee $(DRAINED_LAYOUT)/logs/views_handoff.log
+$(DRAINED_VIEWS)/mud_top_grid.def: $(DRAINED_LAYOUT)/6_final.odb scripts/grid_def.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/grid_def.py $(DRAINED_LAYOUT)/6_final.def $@
+drained-views: $(DRAINED_VIEWS)/mud_top.lef $(DRAINED_VIEWS)/mud_top_power.v $(DRAINED_VIEWS)/mud_top.shift.sdc \
+	$(DRAINED_VIEWS)/mud_top_grid.def
+.PHONY: drained-views

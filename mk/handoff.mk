@@ -3,16 +3,23 @@
 HANDOFF        ?= $(BUILD)/handoff
 HANDOFF_LEVELS  = mud_cluster mud_top
 
+# the build folder and sign-off report of each level's hand-off
+# The top is handed off as the STATUS.DRAINED change has made it.
+HANDOFF_FROM_mud_cluster = $(BUILD)/mud_cluster
+HANDOFF_FROM_mud_top     = $(BUILD)/mud_top_drained
+HANDOFF_REPORT_mud_cluster = $(BUILD)/signoff/mud_cluster/report.json
+HANDOFF_REPORT_mud_top     = $(BUILD)/signoff/mud_top-drained/report.json
+
 # files of a level's folder, each as NAME=SOURCE
 handoff_files = \
-	$(1).gds=$(BUILD)/$(1)/6_final.gds \
-	$(1).v=$(BUILD)/$(1)/views/$(1).v \
-	$(1)_power.v=$(BUILD)/$(1)/views/$(1)_power.v \
-	$(1).lef=$(BUILD)/$(1)/views/$(1).lef \
-	$(foreach c,SS TT FF,$(1)_$(c).lib=$(BUILD)/$(1)/views/$(1)_$(c).lib $(1)_$(c).spef=$(BUILD)/$(1)/views/$(1)_$(c).spef) \
-	$(1).func.sdc=$(BUILD)/$(1)/views/$(1).sdc \
-	$(1).shift.sdc=$(BUILD)/$(1)/views/$(1).shift.sdc \
-	$(1)_grid.def=$(BUILD)/$(1)/views/$(1)_grid.def \
+	$(1).gds=$(HANDOFF_FROM_$(1))/6_final.gds \
+	$(1).v=$(HANDOFF_FROM_$(1))/views/$(1).v \
+	$(1)_power.v=$(HANDOFF_FROM_$(1))/views/$(1)_power.v \
+	$(1).lef=$(HANDOFF_FROM_$(1))/views/$(1).lef \
+	$(foreach c,SS TT FF,$(1)_$(c).lib=$(HANDOFF_FROM_$(1))/views/$(1)_$(c).lib $(1)_$(c).spef=$(HANDOFF_FROM_$(1))/views/$(1)_$(c).spef) \
+	$(1).func.sdc=$(HANDOFF_FROM_$(1))/views/$(1).sdc \
+	$(1).shift.sdc=$(HANDOFF_FROM_$(1))/views/$(1).shift.sdc \
+	$(1)_grid.def=$(HANDOFF_FROM_$(1))/views/$(1)_grid.def \
 	$(HANDOFF_EXTRA_$(1))
 
 # the top's bump list, which its grid script writes at the floorplan
@@ -40,12 +47,12 @@ top-views: $(BUILD)/mud_top/views/mud_top_power.v $(BUILD)/mud_top/views/mud_top
 
 # one folder a level, with its manifest
 define handoff_level
-$(HANDOFF)/$(1)/MANIFEST.json: $(filter-out $(BUILD)/$(1)/6_final.gds,$(foreach f,$(call handoff_files,$(1)),$(lastword $(subst =, ,$(f))))) \
-		$(BUILD)/$(1)/6_final.gds scripts/handoff_manifest.py FORCE
-	$(PYTHON) scripts/handoff_manifest.py --level $(1) --out $(HANDOFF)/$(1) --signoff $(BUILD)/signoff/$(1)/report.json \
+$(HANDOFF)/$(1)/MANIFEST.json: $(filter-out $(HANDOFF_FROM_$(1))/6_final.gds,$(foreach f,$(call handoff_files,$(1)),$(lastword $(subst =, ,$(f))))) \
+		$(HANDOFF_FROM_$(1))/6_final.gds scripts/handoff_manifest.py FORCE
+	$(PYTHON) scripts/handoff_manifest.py --level $(1) --out $(HANDOFF)/$(1) --signoff $(HANDOFF_REPORT_$(1)) \
 		--gds $(1).gds $(call handoff_files,$(1))
 endef
 $(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(l))))
 
 .PHONY: handoff
-handoff: final views $(foreach l,$(HANDOFF_LEVELS),$(HANDOFF)/$(l)/MANIFEST.json)
+handoff: final views drained-views $(foreach l,$(HANDOFF_LEVELS),$(HANDOFF)/$(l)/MANIFEST.json)
