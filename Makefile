@@ -210,8 +210,9 @@ $(SIGNOFF_STATUS)/mud_cluster: cluster-final cluster-views FORCE
 $(SIGNOFF_STATUS)/mud_top: top-final top-views $(SIGNOFF_STATUS)/mud_cluster FORCE
 	@mkdir -p $(@D)
 	signoff run signoff/mud_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $@
-# The change's run reads the base's frozen top and the cluster's report, so it follows the top's run.
-$(SIGNOFF_STATUS)/mud_top_drained: drained-final $(SIGNOFF_STATUS)/mud_top FORCE
+# The change's run reads the base's final top and the cluster's report, so under make -j3 it runs beside
+# the top's run.
+$(SIGNOFF_STATUS)/mud_top_drained: drained-final $(SIGNOFF_STATUS)/mud_cluster FORCE
 	@mkdir -p $(@D)
 	signoff run signoff/mud_top_drained.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $@
 signoff-cluster: $(SIGNOFF_STATUS)/mud_cluster
