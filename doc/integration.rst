@@ -463,11 +463,25 @@ These are known and stay open. Each is stated where the project documents it.
   Liberty view. Paths into and out of them carry a 10% derate at every corner,
   and their power is the requirements' full-access estimate, so every timing,
   power and drop figure that rests on them is an estimate.
-* The cluster's input ports close with the least setup of the design, a few
-  ps at SS, against the release goal of +10 ps at every endpoint. Their hold
-  pads at FF cost that setup at SS, because their clock branch arrives early
-  at SS and late at FF against the mean. Three layouts were tried (*Runs*,
-  section *Release 1.1*); the goal is listed as pending.
+* The cluster's input ports close with the least setup of the design,
+  +6.3 ps at SS, against the release goal of +10 ps at every endpoint. The
+  5% derate on the clock's insertion delay takes some 30 ps of each port
+  path at SS and 20 ps at FF, and the hold pads that FF needs cost setup at
+  SS. Six layouts were tried (*Runs*, sections *Release 1.1* and *Release
+  1.2*); the goal is listed as pending.
+* The cluster holds 127,126 placed cells other than spares, against the
+  release goal of 125,000, because setup repair in the clock tree stage
+  added more cells on the placement that the spare groups changed.
+* Unused spare flip-flops (104 a cluster, 193 at the top after the
+  ``STATUS.DRAINED`` change) are off the scan chains by design. They are
+  clocked, with D, SI and SE tied low.
+* ``STATUS.DRAINED`` marks the change to idle. A clearing write that lands
+  after the drain leaves it at zero, so follow the sequence under *Changing
+  the slot format*. No bench run starts that sequence with the detector
+  already idle.
+* The metal-only change's patch names taps of one base layout by instance
+  name. A base rebuilt from other inputs needs its taps found again with
+  ``eco/drained/find_taps.py``.
 * ``tdo`` is launched on the rising edge of ``tck`` (see TDO timing). The
   netlist simulations run without delays, so they show the edge but not the
   time, which rests on sign-off timing.

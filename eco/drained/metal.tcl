@@ -23,11 +23,18 @@ tap rdata5_old     {u_apb_regs.reg_rdata[5]$_DFFE_PP_/D}
 tap scan_enable    {u_apb_regs.status[4]$_SDFF_PP0_/SE}
 tap chain_in       {u_apb_regs.status[4]$_SDFF_PP0_/SI}
 
-# registers on one hop of the chain: the enable, DRAINED, the previous idle
+# registers on one hop of the chain: the enable, the previous idle, DRAINED
+# The chain enters at the enable next to the tapped hop and leaves from DRAINED beside status[4], so no
+# flop's QN runs far east and west at once.
 spare ${enable}_flop0  {D drained_en_next SI chain_in SE scan_enable}     QN drained_en_n
-spare ${drained}_flop0 {D drained_next SI drained_en_n SE scan_enable}    QN drained_n
-spare ${idle}_flop0    {D idle_prev_next SI drained_n SE scan_enable}     QN idle_prev_n
-join_pin {u_apb_regs.status[4]$_SDFF_PP0_/SI} idle_prev_n
+spare ${idle}_flop0    {D idle_prev_next SI drained_en_n SE scan_enable}  QN idle_prev_n
+spare ${drained}_flop0 {D drained_next SI idle_prev_n SE scan_enable}     QN drained_n
+join_pin {u_apb_regs.status[4]$_SDFF_PP0_/SI} drained_n
+
+# buffers for the two bits' loads at the west end of the register block
+# A spare flop's QN reaching 150 um of wire broke the slew limit (586 ps at SS).
+spare ${enable}_buf0   {A drained_n}                                      Y drained_n_west
+spare ${enable}_buf1   {A drained_en_n}                                   Y drained_en_n_west
 
 # previous idle, high in reset, and the set as det_idle rises
 spare ${idle}_or2      {A reset B det_idle}                               Y idle_prev_next
@@ -52,7 +59,7 @@ spare ${enable}_and2   {A enable_reset_n B drained_en_hold}               Y drai
 
 # irq: the old D or both new bits, out of reset
 # The old D of reg_irq comes late, so only its last two gates stand beside the register.
-spare ${irq}_or2       {A drained_n B drained_en_n}                       Y irq_drained_n
+spare ${irq}_or2       {A drained_n_west B drained_en_n_west}                       Y irq_drained_n
 spare ${irq}_aoi21     {A1 reset B irq_drained_n}                         Y irq_drained
 spare ${irq}_inv1      {A irq_drained}                                    Y irq_drained_n2
 spare ${read}_inv0     {A irq_old}                                        Y irq_old_n
@@ -61,8 +68,8 @@ join_pin {u_apb_regs.reg_irq$_SDFF_PP0_/D} irq_next
 
 # read data bit 5: the old D, or an access to either register with its bit set
 # The old D comes late through the read multiplexer, so it passes one OR gate only.
-spare ${read}_nor2     {A status_word_n B drained_n}                      Y read_status
-spare ${read}_aoi21    {A1 enable_word_n B drained_en_n}                  Y read_enable
+spare ${read}_nor2     {A status_word_n B drained_n_west}                      Y read_status
+spare ${read}_aoi21    {A1 enable_word_n B drained_en_n_west}                  Y read_enable
 spare ${irq}_inv0      {A access_n}                                       Y access
 spare ${read}_oai21    {A1 read_status A2 read_enable B access}           Y read_new_n
 spare ${read}_inv1     {A read_new_n}                                     Y read_new
