@@ -27,14 +27,15 @@ tap chain_in       {u_apb_regs.status[4]$_SDFF_PP0_/SI}
 # The chain enters at the enable next to the tapped hop and leaves from DRAINED beside status[4], so no
 # flop's QN runs far east and west at once.
 spare ${enable}_flop0  {D drained_en_next SI chain_in SE scan_enable}     QN drained_en_n
-spare ${idle}_flop0    {D idle_prev_next SI drained_en_n SE scan_enable}  QN idle_prev_n
+spare ${idle}_flop0    {D idle_prev_next SI shift_idle SE scan_enable}    QN idle_prev_n
 spare ${drained}_flop0 {D drained_next SI idle_prev_n SE scan_enable}     QN drained_n
 join_pin {u_apb_regs.status[4]$_SDFF_PP0_/SI} drained_n
 
-# buffers for the two bits' loads at the west end of the register block
-# A spare flop's QN reaching 150 um of wire broke the slew limit (586 ps at SS).
+# buffers for the two bits' loads at the west end of the register block, and for the hop east
+# A spare flop's QN reaching 150 um of wire broke the slew limit (586 ps at SS), and 110 um still did.
 spare ${enable}_buf0   {A drained_n}                                      Y drained_n_west
 spare ${enable}_buf1   {A drained_en_n}                                   Y drained_en_n_west
+spare ${drained}_buf0  {A drained_en_n}                                   Y shift_idle
 
 # previous idle, high in reset, and the set as det_idle rises
 spare ${idle}_or2      {A reset B det_idle}                               Y idle_prev_next
