@@ -330,3 +330,63 @@ something.
      - 0
      - see release_1.1.rst
      - release_1.1.rst
+   * - mud_cluster
+     - 1.2 base, spare groups, port branches built to the mean depth
+     - final database and GDS, ECO
+     - sign-off 1.0
+     - 0
+     - sign-off 2.9
+     - none reported
+     - 0
+     - 69.1% routed
+     - release_1.2.rst
+   * - mud_cluster
+     - 1.2 base, input hold pads trimmed with a 2 ps guard
+     - final database and GDS, ECO
+     - sign-off 7.1
+     - 0
+     - sign-off 2.2
+     - none reported
+     - 0
+     - not measured
+     - release_1.2.rst
+   * - mud_cluster, mud_top
+     - 1.2 base, input hold pads trimmed with a 4 ps guard, whole ``--record`` sign-off runs (PASS)
+     - final database and GDS, ECO
+     - sign-off 6.3 and 19.5
+     - 0
+     - sign-off 3.1 and 7.0
+     - none reported
+     - 0
+     - 69.1% and 25.9% routed
+     - release_1.2.rst
+   * - mud_top_drained
+     - STATUS.DRAINED, patch by gate type
+     - metal-only change
+     - flow -42.7
+     - not read
+     - flow 7.0
+     - none reported
+     - 0
+     - as the base
+     - release_1.2.rst
+   * - mud_top_drained
+     - STATUS.DRAINED, by locality, whole sign-off run (FAIL: slew)
+     - metal-only change
+     - sign-off 19.5
+     - 0
+     - sign-off 7.0
+     - none reported
+     - 0
+     - as the base
+     - release_1.2.rst
+   * - mud_top_drained
+     - STATUS.DRAINED, spare buffers on the long QN nets
+     - metal-only change
+     - sign-off 19.5
+     - 0
+     - sign-off 7.0
+     - none reported
+     - 0
+     - as the base
+     - release_1.2.rst

@@ -107,28 +107,168 @@ the spare groups changed. No attempt to lower it was made, and the miss stands i
 The change
 ----------
 
-The patch ``eco/drained/metal.tcl`` names 13 taps of the base, 27 spare cells in five groups and
-three joined pins (``reg_irq`` and ``reg_rdata[5]`` D inputs, and ``status[4]`` SI). The stage
-``flow/eco/metal.tcl`` makes the connections, frees the wires of the 52 touched nets, and routes them
-again by incremental global routing and detailed routing. No cell is added, moved, removed or
-resized.
+The patch ``eco/drained/metal.tcl`` names 12 taps of the base, 30 spare cells in five groups
+(``spare_g15``, ``g19``, ``g20``, ``g21``, ``g22``) and three joined pins (the D inputs of ``reg_irq``
+and ``reg_rdata[5]``, and the SI input of ``status[4]``). The stage ``flow/eco/metal.tcl`` makes the
+connections, frees the wires of the 55 touched nets, and routes them again by incremental global
+routing and detailed routing, which ended with no router violation. ``scripts/eco_diff.py`` on the
+base's and the change's final DEFs::
+
+   eco diff: cells added 0, removed 0, resized 0, moved 0
+   eco diff: spares used 30 of 931, left 901: 2 and, 3 aoi, 3 buf, 3 flop, 7 inv, 3 nand, 2 nor, 3 oai, 4 or
+   eco diff: 65 nets rerouted or joined
+   eco diff: layers changed: M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+   eco diff: supply wiring unchanged
+
+The nets rerouted on each layer are 54 (M1), 60 (M2), 55 (M3), 39 (M4), 20 (M5), 14 (M6) and 7 (M7),
+so the masks of M1 to M7 and V1 to V6 change, and M8, M9 and every base layer stay as they are.
+Sign-off's ``frozen`` check passes its 8 items against the base's final DEF (base_layers, pins,
+pin_order, outline, ports, clock_tree, and the wires of M8 and M9), and the goals ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` are 0. The spare flops hang on the ungated
+``clk_core`` tree from the base on, so the clock tree needs no exception.
 
 The taps were found on the final netlist of the base, not on its synthesis. The first patch tapped the
 idle condition at the synthesized ``AND5`` gate ``_32171_``, which setup repair had rebuilt in the
 clock tree stage. ``eco/drained/find_taps.py`` simulates the base's final netlist and the patched
 synthesis together on 65,536 register values and lists each base net whose values equal the idle
-condition, the two word decodes or the clearing-write enable. A base layout rebuilt with another
-cluster changed the tap's name again, which shows that the patch belongs to one base.
+condition, the two word decodes or the clearing-write enable. A base rebuilt with another cluster
+changed the tap's name again, which shows that the patch belongs to one base.
 
-The second patch placed the gates by type and ran back and forth between groups 40 um apart. The
-enable's path from ``reg_access`` passed five such hops and the change timed at -42.7 ps, and with the
-interrupt's last gates 33 um from ``reg_irq`` at -56.8 ps. The patch now keeps each register with its
-own logic in the group nearest its inputs, and only the last one or two gates of the late
-``reg_irq`` and ``reg_rdata[5]`` inputs beside those registers. On the flow's extraction the change
-then timed at +22.5 ps setup and +7.0 ps hold, against +22.4 and +7.0 ps for the base.
+Four patches led to the present one, each judged on its own routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Result
+     - Fix that followed
+   * - gates by type, groups 40 um apart
+     - -42.7 ps setup (flow), the enable's path from ``reg_access`` through five hops between groups
+     - each register with its own logic in the group nearest its inputs
+   * - the interrupt's last gates 33 um from ``reg_irq``
+     - -56.8 ps setup (flow) on the late D input of ``reg_irq``
+     - only the last gates of the late ``reg_irq`` and ``reg_rdata[5]`` inputs beside them
+   * - by locality
+     - +22.5 ps setup, +7.0 ps hold (flow); the whole sign-off run failed ``electrical``: 586 ps of
+       slew on DRAINED's QN, which reached 150 um of wire
+     - spare buffers for the two bits' west loads, and another chain order
+   * - with the west buffers
+     - 365 ps of slew on the enable's QN, 110 um to the next flop of the chain
+     - a spare buffer on that hop
+   * - with the hop buffer (release)
+     - ``electrical``, ``slack`` and ``frozen`` pass: setup +19.5 ps, hold +7.0 ps
+     -
 
 Equivalence against the patched RTL, as the base's proofs are made, gave no answer (exit 2): the
 spare flops, under spare names and holding complements, left the reference's registers unpaired. The
 change's final netlist is compared with the synthesis of the patched RTL instead, and that proof
-passes (``make equiv-drained-final``, EQUIVALENT, exit 0). A copy of the change's DEF with one spare
-cell moved by a site was seen to fail ``scripts/eco_diff.py`` (``moved 1``, FAIL).
+passes (``make equiv-drained-final``, EQUIVALENT, exit 0). The scan flush of all 38 chains passes on
+the change's netlist, the lengthened chain included, and the scan share passes with 193 unused spare
+flops off the chains. A copy of the change's DEF with one spare cell moved by a site was seen to fail
+``scripts/eco_diff.py`` (``moved 1``, FAIL).
+
+The change's whole sign-off run on the third patch's layout passed 29 checks, among them ``bench``
+(the patched bench's 11 runs), ``gatesim`` (22 items, the ``drained`` run included, on the patched
+synthesis and the final netlist), ``coverage``, ``mutants``, ``equiv``, ``frozen``, ``drc`` and
+``lvs``, and failed ``electrical`` as above. The last two patches changed only wiring and spare
+buffers; on the final layout ``electrical``, ``slack`` and ``frozen`` were run again and passed.
+
+Base against release 1.1
+------------------------
+
+The base figures come from whole sign-off runs with ``--record`` in the development build folder
+(cluster and top, both SIGNOFF PASS) and from the project's checks on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Base 1.2
+     - Goal
+   * - setup, cluster and top, func SS
+     - +1.0 and +19.0 ps
+     - +6.3 and +19.5 ps
+     - at least +10 ps (cluster missed)
+   * - hold, cluster and top, FF
+     - +2.7 and +5.4 ps
+     - +3.1 and +7.0 ps
+     - at least 0
+   * - detector at peak
+     - 511.6 mW
+     - 514.0 mW
+     - below 527.2 mW
+   * - top's logic and clock tree at peak
+     - 15.8 mW
+     - 16.3 mW
+     - at most 23.4 mW
+   * - cluster at peak
+     - 119.7 mW
+     - 120.2 mW
+     -
+   * - placed cells other than spares, cluster and top
+     - 124,053 and 37,439
+     - 127,126 and 39,065
+     - at most 125,000 and 41,800 (cluster missed)
+   * - spare cells, cluster and top
+     - none
+     - 572 and 1,078
+     -
+   * - hold pads on scan-in pins, cluster and top
+     - 48 and 21
+     - 69 and 13
+     - at most 400 and 50
+   * - flat timing, ports at func SS against the mean over both levels
+     - +18.5 ps
+     - +18.2 ps
+     - at least 0
+   * - flat timing between registers, setup SS and hold FF
+     - +9.8 and +5.4 ps
+     - +11.1 and +5.8 ps
+     - at least 0
+   * - SLVT share, cluster and top
+     - 26.7% and 18.8%
+     - 25.8% and 18.1%
+     - at most 28%
+   * - die area
+     - 255,633 um2
+     - 255,633 um2
+     - at most 256,000 um2
+
+Change against the base
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base 1.2
+     - Change
+   * - setup, func SS (sign-off ``slack``)
+     - +19.5 ps
+     - +19.5 ps
+   * - hold, FF (sign-off ``slack``)
+     - +7.0 ps
+     - +7.0 ps
+   * - detector at peak (whole run on the third patch)
+     - 514.0 mW
+     - 514.0 mW
+   * - flat timing, ports and registers at func SS and FF
+     - +18.2, +11.1 and +5.8 ps
+     - +18.3, +11.1 and +5.8 ps (third patch)
+   * - cells by kind
+     - as the base
+     - as the base; 30 of 931 spare gates and flops in use
+   * - unused spare flops
+     - 196
+     - 193
+
+What did not run
+----------------
+
+No ``make signoff`` from an empty build folder ran on the release 1.2 commit, so release 1.2 is not
+signed off and not tagged. A first such run stopped at once, because sign-off refuses ``--record``
+together with ``--release``, and the records were then written in the development build folder. The
+per-instance IR (``make ir-instances``), the netlist simulations other than the scan flush and scan
+share, and the test command did not run on the final change layout or on the release 1.2 commit.
+The change's whole run on its final layout is listed in ``runs/README.rst`` once it has ended.

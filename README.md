@@ -9,45 +9,51 @@ results into a consensus and orders the detected vectors for the demapper. It is
 
 <img src="runs/mud_top_final.png" width="420" alt="mud_top final layout: four clusters, the spine between them and the PLL keep-out on the north edge">
 
-**Release 1.1 is commit ac80882** (tag v1.1). `make -j2 signoff SIGNOFF_FLAGS=--release` from an empty
-build folder in a fresh checkout of that commit gave SIGNOFF PASS at both levels, with the record
-check against `runs/signoff.csv` (`runs/release_1.1.rst`). It adds clock gates at the top, scan
-chains ordered by clock leaf after the tree, a top clock tree balanced against the clusters' registers,
-routing-only channels beside the output buffer, and a cluster-level bench of the MBIST handshake and
-bundle schedule. One goal of the release is missed and stands in `signoff/pending`: setup of at
-least +10 ps at every endpoint, which the cluster's input ports miss at +1.0 ps.
+**Release 1.2 is not signed off yet.** Its base adds spare cell groups to both levels (26 in a cluster,
+49 at the top) and trims the cluster's input hold pads, and its change adds `STATUS.DRAINED` to the top in
+metal only, on that base's final top database (`runs/release_1.2.rst`). Whole sign-off runs of the base
+in the development build folder gave SIGNOFF PASS at both levels. The change's whole run failed the slew
+limit on one new net. The patch was then changed, and the change's timing and electrical checks, its
+frozen table and its equivalence were run again on the new layout (results below). No `make signoff`
+from an empty build folder has run on the release 1.2 commit, so release 1.2 is not tagged. Two goals of
+the base are missed and stand in `signoff/pending`: setup of at least +10 ps at every endpoint (the
+cluster's input ports reach +6.3 ps) and the cluster's placed-cell goal (127,126 against 125,000).
 
-Release 1.0 is commit 440b92b (`runs/release_1.0.rst`), signed off at commit a67ab82
-(`runs/closure.rst`).
+**Release 1.1 is commit ac80882** (tag v1.1), signed off from an empty build folder at both levels
+(`runs/release_1.1.rst`). Release 1.0 is commit 440b92b (`runs/release_1.0.rst`), signed off at commit
+a67ab82 (`runs/closure.rst`).
 
 ## Targets and results
 
 Each figure names the run that made it; `runs/README.rst` has the table of runs and a record of each.
-Sign-off figures are the sign-off command's own, at SS with 5% OCV and extracted parasitics. "Release run
-1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 from an empty build folder.
+Sign-off figures are the sign-off command's own, at SS with 5% OCV and extracted parasitics. "Base run
+1.2" is a whole `signoff run --record` of the release 1.2 base in the development build folder; "release
+run 1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 from an empty build folder.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Slot goal: overhead + 27,216 x subcarrier cycles | at most 700,000 | 0 + 27,216 x 20.028 = 545,082 | release run 1.1, top `goals` |
-| clk_core setup, cluster | 0 (release goal +10 ps) | +1.0 ps at input ports (pending for the goal) | release run 1.1 (PASS) |
-| clk_core setup, top | 0 (release goal +10 ps) | +19.0 ps | release run 1.1 (PASS) |
-| Hold, both modes, SS and FF | 0 | +2.7 ps cluster, +5.4 ps top | release run 1.1 |
-| Flat timing across the hierarchy | 0 | ports +18.5 ps against the mean over both levels; registers +9.8 ps setup, +5.4 ps hold | `make flat-timing`, release run 1.1 |
-| Consensus round trip | at most 10 cycles | 9 registers, 8 cycles | `make consensus-latency`, release run 1.1 |
-| SLVT share | at most 28% of cells | cluster 26.7%, top 18.8% | `make slvt-share`, release run 1.1 |
-| Static IR drop, cluster (limit at peak) | 0.8% | VDD 0.717%, VSS 0.579% | release run 1.1, cluster `ir` |
-| Static IR drop, top with the clusters' power (limit at peak) | 1.6% | VDD 1.454%, VSS 1.509% | release run 1.1, top `ir` |
-| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | worst u_cluster0 VDD 2.71%, u_cluster2 VSS 2.61% | `make ir-instances` on the release layouts |
-| Power at peak | none stated (release goal below 527.2 mW, top logic and clock at most 23.4 mW) | 119.7 mW a cluster, 511.6 mW the detector; top logic and clock 15.8 mW | release run 1.1, `power` |
-| Outline | about 1.6:1; cluster at most 52,100 um2, die at most 256,000 um2 | 272.2 x 191.2 um (52,026 um2); 636.3 x 401.8 um (255,633 um2), 1.58:1 | release run 1.1, `goals` |
-| Router violations, DRC and LVS | 0, clean | 0, clean at both levels | release run 1.1 |
-| Cells, cluster | 144,000 (locked), release goal 125,000 placed | 99,153 synthesized, 124,053 placed | release run 1.1; `make cell-kinds` |
-| Cells, top | 60,000 (locked), release goal 41,800 placed | 27,864 synthesized, 37,439 placed | release run 1.1; `make cell-kinds` |
-| Hold pads on scan-in pins | release goal 400 a cluster, 50 at the top | 48 and 21 | `make cell-kinds`, release run 1.1 |
-| Coverage | 90% of lines and branches | passed at both levels | release run 1.1, `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control logic | cluster 28 of 30 and 17 of 20 by the design's bench (19 of 20 with the cluster bench), top 27 of 30 and 17 of 20 | release run 1.1 and the cluster's whole run |
+| Slot goal: overhead + 27,216 x subcarrier cycles | at most 700,000 | 0 + 27,216 x 20.028 = 545,082 | base run 1.2, top `goals` |
+| clk_core setup, cluster | 0 (release goal +10 ps) | +6.3 ps at input ports (pending for the goal; 1.1: +1.0) | base run 1.2 (PASS) |
+| clk_core setup, top | 0 (release goal +10 ps) | +19.5 ps; the change +19.7 ps | base run 1.2 (PASS); the change's timing run |
+| Hold, both modes, SS and FF | 0 | +3.1 ps cluster, +7.0 ps top and change | base run 1.2; the change's timing run |
+| Flat timing across the hierarchy | 0 | ports +18.2 ps against the mean over both levels; registers +11.1 ps setup, +5.8 ps hold (base and change) | `make flat-timing`, `make drained-flat-timing` |
+| Consensus round trip | at most 10 cycles | 8 cycles | `make consensus-latency` on the base |
+| SLVT share | at most 28% of cells | cluster 25.8%, top 18.1% | `make slvt-share` on the base |
+| Static IR drop, cluster (limit at peak) | 0.8% | passed | base run 1.2, cluster `ir` |
+| Static IR drop, top with the clusters' power (limit at peak) | 1.6% | passed | base run 1.2, top `ir` |
+| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | not run on the 1.2 base (1.1: worst 2.71%) | `make ir-instances` |
+| Power at peak | none stated (release goal below 527.2 mW, top logic and clock at most 23.4 mW) | 120.2 mW a cluster, 514.0 mW the detector; top logic and clock 16.3 mW | base run 1.2, `power` |
+| Outline | about 1.6:1; cluster at most 52,100 um2, die at most 256,000 um2 | 272.2 x 191.2 um (52,026 um2); 636.3 x 401.8 um (255,633 um2), 1.58:1 | base run 1.2, `goals` |
+| Router violations, DRC and LVS | 0, clean | 0, clean at both levels of the base | base run 1.2 |
+| Cells, cluster | 144,000 (locked), release goal 125,000 placed | 99,153 synthesized, 127,126 placed and 572 spares (pending for the goal) | `make cell-kinds` on the base |
+| Cells, top | 60,000 (locked), release goal 41,800 placed | 27,864 synthesized, 39,065 placed and 1,078 spares | `make cell-kinds` on the base |
+| Hold pads on scan-in pins | release goal 400 a cluster, 50 at the top | 69 and 13 | `make cell-kinds` on the base |
+| Spare groups within reach | every row point within 30 um | 27.4 um cluster, 26.9 um top | `make check` on the base |
+| The change: cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 30 spare cells used, 901 left | `scripts/eco_diff.py`, the change's `frozen` and `goals` |
+| Coverage | 90% of lines and branches | passed at both levels and on the change | base run 1.2 and the change's whole run |
+| Mutants | 85% of 30, 70% of 20 in control logic | passed at both levels and on the change | base run 1.2 and the change's whole run |
 | Lane count | 8 to 18, planned 16 | 16; 8 to 15 lanes take 40 cycles a subcarrier | `runs/lanes.rst` |
-| Test command | aim 30 minutes | 13 passed, 0 failed in 17.3 minutes, fresh clone of ac80882 | `runs/release_1.1.rst` |
+| Test command | aim 30 minutes | not run on release 1.2; 13 passed, 0 failed in 17.3 minutes at ac80882 | `runs/release_1.1.rst` |
 
 ## Layout of the repository
 
@@ -82,11 +88,13 @@ says which tool runs each step.
                           # cells by kind, worst paths
     make lanes-bench      # the top-level bench at 8, 12, 16 and 18 lanes
     make pictures         # pictures of the placed and final levels in runs/
-    make signoff          # whole sign-off of the cluster, then of the top, then the checks above
+    make drained-final    # the STATUS.DRAINED change: patched RTL, its synthesis and the metal-only stage
+    make drained-checks   # the change's flat timing, netlist simulations, equivalence and layout comparison
+    make signoff          # whole sign-off of the cluster, then of the top and the change, then the checks
     make test             # the test command that CI runs
 
 A level's stage runs again only when the content of its inputs changes, so a build folder kept from an
-earlier checkout is reused. `make -j2 signoff` lets the top's layout run beside the cluster's sign-off.
+earlier checkout is reused. `make -j3 signoff` lets the top's layout run beside the cluster's sign-off, and the change's sign-off beside the top's.
 `make signoff SIGNOFF_FLAGS=--release` runs the release bars, and `SIGNOFF_FLAGS=--record` writes the
 figures into `runs/signoff.csv`.
 
@@ -111,8 +119,13 @@ final netlists of commit ac80882 in the release run of 1.1 and passed.
 
 ## State
 
-Release 1.1 (commit ac80882, tag v1.1) is signed off: SIGNOFF PASS at both levels in the release
-run, and the project's checks pass (`runs/release_1.1.rst`). One release goal is missed and stands in
-`signoff/pending`: setup of at least +10 ps at every endpoint, which the cluster's input ports miss at
-+1.0 ps after three attempts. Known weaknesses, each with its reason, are listed in
-`doc/integration.rst`, section Known misses and weaknesses.
+Release 1.2 is not signed off. Its base passed whole sign-off runs at both levels in the development
+build folder, and the `STATUS.DRAINED` change passed every check of its whole run but `electrical`,
+which the final patch mends and which then passed with `slack` and `frozen` on the final layout. No
+`make signoff` from an empty build folder has run on the release 1.2 commit, so 1.2 is not tagged, and
+the per-instance IR and the test command have not run on it (`runs/release_1.2.rst`, section What did
+not run). Two release goals are missed and stand in `signoff/pending`: setup of at least +10 ps at
+every endpoint (cluster input ports at +6.3 ps after six layouts) and the cluster's placed-cell goal
+(127,126 against 125,000). Release 1.1 (commit ac80882, tag v1.1) is the last signed-off release.
+Known weaknesses, each with its reason, are listed in `doc/integration.rst`, section Known misses and
+weaknesses.
