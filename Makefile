@@ -42,7 +42,7 @@ SCRIPTS_3_place     = flow/common/setup.tcl flow/%/place.tcl flow/common/place.t
 SCRIPTS_4_cts       = flow/common/setup.tcl flow/%/cts.tcl flow/common/cts.tcl flow/scan/restitch.tcl $$(wildcard flow/%/port_branch.tcl)
 SCRIPTS_5_route     = flow/common/setup.tcl flow/%/route.tcl flow/common/route.tcl
 SCRIPTS_5_1_eco     = flow/common/setup.tcl flow/%/eco.tcl $(wildcard flow/common/eco.tcl) $$(wildcard flow/%/balance.tcl) $$(wildcard flow/%/trim.tcl)
-SCRIPTS_6_final     = flow/common/setup.tcl flow/common/final.tcl
+SCRIPTS_6_final     = flow/common/setup.tcl flow/common/final.tcl flow/common/final_timing.tcl
 PREVIOUS_3_place = 2_floorplan
 PREVIOUS_4_cts   = 3_place
 PREVIOUS_5_route = 4_cts
@@ -114,6 +114,10 @@ define final_stage
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/6_final | $(MACRO_LIBS) $(BLOCK_LIBS_$(1))
 	@mkdir -p $(BUILD)/$(1)/logs
 	$(call layout_env,$(1)) FLOW_FINAL_FROM=5_1_eco $(PNR) flow/common/final.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_final.log
+	for corner in slow fast; do \
+		$(call layout_env,$(1)) FLOW_CORNERS=$$$$corner $(PNR) flow/common/final_timing.tcl 2>&1 | \
+			tee $(BUILD)/$(1)/logs/6_final_$$$$corner.log || exit 1; \
+	done
 $(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/6_final.odb $(filter $(BUILD)/%,$(GDS_$(1))) FORCE
 	@sha256sum $(BUILD)/$(1)/6_final.def scripts/stream_gds.py $(filter $(BUILD)/%,$(GDS_$(1))) > $$@.new
 	@cmp -s $$@.new $$@ || mv $$@.new $$@; rm -f $$@.new
