@@ -101,8 +101,9 @@ figures into `runs/signoff.csv`.
 `make test` runs the model's check of every case (also at 8 lanes), `signoff run --only
 lock,design,bench` and coverage on both levels, the bench at 8, 12 and 18 lanes, the mutation run, the
 flow through the final stage with a gate that fails on router violations or negative slack not named in
-`signoff/pending`, equivalence of both levels, the floorplan and scan check, and early sign-off on the
-placed levels. The steps run side by side on the runner's 15 cores (`TEST_CORES`). The flow runs at 8
+`signoff/pending`, equivalence of both levels, the floorplan and scan check, early sign-off on the
+placed levels, and for the `STATUS.DRAINED` change its metal-only stage with the same route gate, its
+equivalence with the patched synthesis and the patched bench. The steps run side by side on the runner's 15 cores (`TEST_CORES`). The flow runs at 8
 threads, and the route gate, equivalence, floorplan check and early sign-off start once it has passed,
 while the steps that read only the RTL and the tests run beside it at `-j 4` (the mutation run at
 `-j 8`). Each step's start and result are printed as they happen, its log is kept in
