@@ -514,10 +514,11 @@ and *Closure*).
        three attempts that did not try building the port registers' clock
        branch to track the mean.
      - serious
-     - The branch was built to the rule in the new base, and the sign-off
-       parasitics then show what the branch contributes. The hold pads on
-       the input paths were trimmed on extracted wires as a further attempt.
-       *Release 1.2* in *Runs* gives the figures.
+     - The branch step found no port leaf below the mean depth and added
+       nothing; on sign-off's parasitics the port leaves lie within -9.3 to
+       +2.5 ps of the mean, and the derate on the insertion delay is the
+       larger loss. Trimming the input hold pads to LVT on extracted wires
+       raised setup to +6.3 ps (hold +3.1 ps). The goal stays pending.
      - Sign-off ``slack`` sessions on each attempt's final cluster layout.
    * - Q1
      - A dont_touch spare flop stops the tree builder, so a base whose
@@ -583,8 +584,10 @@ and *Closure*).
      - The three new registers keep their spare names and store the
        complement, which name matching cannot pair.
      - minor
-     - The equivalence checks pair registers by their next-state logic as
-       well as by name, which the change's runs show.
+     - Against the patched RTL the project's proof gave no answer (exit 2).
+       The change's final netlist is proved against the patched RTL's
+       synthesis instead, with registers free, which passes. Sign-off's
+       ``equiv`` compares the same pair and passes.
      - ``make equiv-drained-final`` and sign-off ``equiv`` of the change.
    * - D5
      - After the change, three spare flops are on a chain, so the base's
