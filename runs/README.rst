@@ -381,7 +381,7 @@ something.
      - as the base
      - release_1.2.rst
    * - mud_top_drained
-     - STATUS.DRAINED, spare buffers on the long QN nets
+     - STATUS.DRAINED, spare buffers on the long QN nets, whole ``--record`` sign-off run (PASS)
      - metal-only change
      - sign-off 19.5
      - 0

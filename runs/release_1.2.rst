@@ -167,11 +167,16 @@ the change's netlist, the lengthened chain included, and the scan share passes w
 flops off the chains. A copy of the change's DEF with one spare cell moved by a site was seen to fail
 ``scripts/eco_diff.py`` (``moved 1``, FAIL).
 
-The change's whole sign-off run on the third patch's layout passed 29 checks, among them ``bench``
-(the patched bench's 11 runs), ``gatesim`` (22 items, the ``drained`` run included, on the patched
-synthesis and the final netlist), ``coverage``, ``mutants``, ``equiv``, ``frozen``, ``drc`` and
-``lvs``, and failed ``electrical`` as above. The last two patches changed only wiring and spare
-buffers; on the final layout ``electrical``, ``slack`` and ``frozen`` were run again and passed.
+The change's whole sign-off run on the third patch's layout failed ``electrical`` as above. A whole
+``--record`` run on the final layout, in the development build folder, then gave::
+
+   PASS  gatesim      22 of 22 items passed
+   PASS  frozen       8 of 8 items passed
+   PASS  goals        6 of 6 items passed
+   SIGNOFF PASS mud_top-drained: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its ``bench`` ran the patched bench's 11 runs, and ``gatesim`` ran them on the patched synthesis and
+on the change's final netlist, the ``drained`` run included, which checks DRAINED and ``irq``.
 
 Base against release 1.1
 ------------------------
@@ -269,6 +274,8 @@ What did not run
 No ``make signoff`` from an empty build folder ran on the release 1.2 commit, so release 1.2 is not
 signed off and not tagged. A first such run stopped at once, because sign-off refuses ``--record``
 together with ``--release``, and the records were then written in the development build folder. The
-per-instance IR (``make ir-instances``), the netlist simulations other than the scan flush and scan
-share, and the test command did not run on the final change layout or on the release 1.2 commit.
-The change's whole run on its final layout is listed in ``runs/README.rst`` once it has ended.
+per-instance IR (``make ir-instances``) did not run on the 1.2 layouts (a run was started and stopped
+unfinished), the netlist simulations other than the scan flush and scan share did not run on the final
+change layout, and the test command did not run on the release 1.2 commit.
+The whole runs that passed (cluster, base top, change) ran one by one in the development build folder,
+not as one ``make signoff``.

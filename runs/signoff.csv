@@ -46,8 +46,8 @@ mud_top-drained,hold_slack_ns,0.007043
 mud_top-drained,max_delays_ns,0.714
 mud_top-drained,period_ns,0.714
 mud_top-drained,power_mw,513.966
-mud_top-drained,setup_slack_ns,0.019511
+mud_top-drained,setup_slack_ns,0.019546
 mud_top-drained,slot_cycles,545082
 mud_top-drained,synth_cells,27933
 mud_top-drained,timed_endpoints,41014
-mud_top-drained,wire_length_um,591367
+mud_top-drained,wire_length_um,591359
