@@ -214,19 +214,24 @@ $(SIGNOFF_STATUS)/mud_cluster: cluster-final cluster-views FORCE
 $(SIGNOFF_STATUS)/mud_top: top-final top-views $(SIGNOFF_STATUS)/mud_cluster FORCE
 	@mkdir -p $(@D)
 	signoff run signoff/mud_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $@
-# The change's run reads the base's final top and the cluster's report, so under make -j3 it runs beside
-# the top's run.
-$(SIGNOFF_STATUS)/mud_top_drained: drained-final $(SIGNOFF_STATUS)/mud_cluster FORCE
+# The change's run reads the base's final top and the cluster's report. It waits for the top's run to end,
+# because the mutation check gives each bench run a fixed CPU-time limit of 10 s, which the longest runs
+# (8.6 s alone) pass only on a machine that is not busy with another whole run. Under make -j3 the project's
+# checks run beside it instead.
+$(SIGNOFF_STATUS)/mud_top_drained: drained-final $(SIGNOFF_STATUS)/mud_cluster | $(SIGNOFF_STATUS)/mud_top
 	@mkdir -p $(@D)
 	signoff run signoff/mud_top_drained.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $@
+$(SIGNOFF_STATUS)/checks: $(SIGNOFF_STATUS)/mud_top drained-final FORCE
+	@mkdir -p $(@D)
+	$(MAKE) $(SIGNOFF_CHECKS); echo $$? > $@
 signoff-cluster: $(SIGNOFF_STATUS)/mud_cluster
 signoff-top:     $(SIGNOFF_STATUS)/mud_top
 signoff-drained: $(SIGNOFF_STATUS)/mud_top_drained
-signoff: $(SIGNOFF_STATUS)/mud_cluster $(SIGNOFF_STATUS)/mud_top $(SIGNOFF_STATUS)/mud_top_drained
+signoff: $(SIGNOFF_STATUS)/mud_cluster $(SIGNOFF_STATUS)/mud_top $(SIGNOFF_STATUS)/mud_top_drained \
+		$(SIGNOFF_STATUS)/checks
 	status=0; \
-	$(MAKE) $(SIGNOFF_CHECKS) || status=1; \
-	for level in mud_cluster mud_top mud_top_drained; do \
-		[ "$$(cat $(SIGNOFF_STATUS)/$$level)" = 0 ] || { echo "signoff: $$level did not pass"; status=1; }; \
+	for part in mud_cluster mud_top mud_top_drained checks; do \
+		[ "$$(cat $(SIGNOFF_STATUS)/$$part)" = 0 ] || { echo "signoff: $$part did not pass"; status=1; }; \
 	done; \
 	exit $$status
 .PHONY: signoff-cluster signoff-top signoff-drained

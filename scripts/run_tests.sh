@@ -16,9 +16,10 @@ TEST_STEPS=${TEST_STEPS:-}
 # the checks on its layouts come first and the rest follow, longest first. The make steps in build/ run
 # one at a time, because every make call rewrites the stage stamps there and two calls at once can leave
 # a stamp that rebuilds a stage. A bench or coverage step at -j 4 is counted for 2 cores, because most of
-# its time goes to compiling the bench in one compiler process. The mutants step runs at -j 8 and is
-# counted for 4, because it spends its first 8 minutes or so building the bench and the proof model in
-# about two processes, and its mutant runs and proofs take all 8 only from about when the flow ends.
+# its time goes to compiling the bench in one compiler process. The mutants step starts beside the flow
+# at -j 7 and is counted for 7, so that nothing else runs beside the two: the mutation check gives each
+# bench run a fixed CPU-time limit of 10 s, and the longest runs take 8.6 s alone but 11 to 13 s on a
+# machine full of other simulations, where a run with no mutant then fails the check.
 order=()
 declare -A cores needs in_build command state pid_step started
 step() {
@@ -33,6 +34,10 @@ step() {
 
 # Flow at full size through detailed routing, the ECO and the final stage
 step flow 8 - yes "make final THREADS=8"
+
+# Mutants, beside the flow alone
+step mutants 7 - no "signoff run signoff/mud_top.toml -j 7 --only mutants --out build/ci/signoff_top_mutants"
+
 step route_gate 1 flow no "python3 scripts/check_route.py build signoff/pending"
 
 # The STATUS.DRAINED change: its metal-only stage on the base's top, with the route gate, its equivalence
@@ -50,9 +55,6 @@ step equivalence 4 flow yes "make equiv THREADS=8 EQUIV_THREADS=4"
 # The early runs are those of make early, called here to give them their cores and folders.
 step floorplan_check 1 flow yes "make check THREADS=8"
 step early 4 flow no "signoff run signoff/mud_cluster.toml -j 4 --early build/mud_cluster/3_place.def --out build/ci/signoff_cluster_early && signoff run signoff/mud_top.toml -j 4 --early build/mud_top/3_place.def --out build/ci/signoff_top_early"
-
-# Mutants
-step mutants 4 - no "signoff run signoff/mud_top.toml -j 8 --only mutants --out build/ci/signoff_top_mutants"
 
 # Bench of the top at the other lane counts, one sustained run each
 step bench_lanes 2 - no "make lanes-bench BUILD=build/ci LANES_COUNTS='8 12 18'"

@@ -93,7 +93,9 @@ says which tool runs each step.
     make test             # the test command that CI runs
 
 A level's stage runs again only when the content of its inputs changes, so a build folder kept from an
-earlier checkout is reused. `make -j3 signoff` lets the top's layout run beside the cluster's sign-off, and the change's sign-off beside the top's.
+earlier checkout is reused. `make -j3 signoff` lets the top's layout run beside the cluster's sign-off, and the project's checks beside the change's
+sign-off. The change's sign-off waits for the top's: the mutation check gives each bench run a fixed CPU-time limit of
+10 s, and the longest bench runs take 8.6 s on a quiet machine but 11 to 13 s beside other simulations.
 `make signoff SIGNOFF_FLAGS=--release` runs the release bars, and `SIGNOFF_FLAGS=--record` writes the
 figures into `runs/signoff.csv`.
 
@@ -104,8 +106,8 @@ flow through the final stage with a gate that fails on router violations or nega
 placed levels, and for the `STATUS.DRAINED` change its metal-only stage with the same route gate, its
 equivalence with the patched synthesis and the patched bench. The steps run side by side on the runner's 15 cores (`TEST_CORES`). The flow runs at 8
 threads, and the route gate, equivalence, floorplan check and early sign-off start once it has passed,
-while the steps that read only the RTL and the tests run beside it at `-j 4` (the mutation run at
-`-j 8`). Each step's start and result are printed as they happen, its log is kept in
+while the steps that read only the RTL and the tests run beside it at `-j 4`. The mutation run starts
+beside the flow at `-j 7` with nothing else, for the CPU-time limit above. Each step's start and result are printed as they happen, its log is kept in
 `build/ci/NAME.log`, and a failing step prints the end of its log. A step that crashes, runs past
 `TEST_STEP_MINUTES` (60) or cannot start because the flow failed counts as failed. You can run some
 steps alone with `TEST_STEPS` (for example `TEST_STEPS="model_cases model_lanes" make test`). The
