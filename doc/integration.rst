@@ -493,6 +493,25 @@ These are known and stay open. Each is stated where the project documents it.
   Mutants that no run can catch). The cluster-level bench catches cluster
   mutants 104 and 106, but sign-off does not count an extra bench in a
   release run, so the release's draw shows them as survivors.
+* The sign-off mutation check gives each bench run a fixed CPU-time limit of
+  10 s. The longest runs of the bench take 8.6 s (radio), 8.4 s (mbist) and
+  7.7 s (holds) alone, measured in the check's own build, and the radio run
+  took 11.2 to 13.3 s with 13 other copies beside it. On a busy machine a run
+  with no mutant can then fail the check, and runs of mutants that would have
+  survived count as caught by hanging, so the check's figures vary with the
+  load (28, 27 and 28 of 30 over all modules in three runs on the same RTL
+  and bench). The test command failed its mutation step once for a reason that
+  its output did not keep, and passed when repeated. The locked bench and the RTL cannot change, so the make targets and
+  the test command keep the check off a busy machine. The runs together take
+  about 50 s, above the 40 s that the check's guidance gives.
+* The bench's ``resets`` run passes with case ``slots``, the case of the
+  sign-off runs, but fails with case ``ahead`` (seen at two seeds): after all
+  three resets in mid-traffic, the 48 output beats of the first bundle after
+  the restart differ from the expected ones by 1 to 4 in the last bits, and
+  every later beat matches. In that run the bench restarts the sample and
+  channel streams before it writes the registers again. Whether the bundle
+  took parameters written after its header or the detector holds state across
+  the reset was not found.
 * The equivalence proof leaves out the top's scan outputs and does not prove
   shift mode. The scan flush on the final netlists covers the chains.
 * Memory faults exist only in the testbench's SRAM models.
