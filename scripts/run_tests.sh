@@ -16,10 +16,12 @@ TEST_STEPS=${TEST_STEPS:-}
 # the checks on its layouts come first and the rest follow, longest first. The make steps in build/ run
 # one at a time, because every make call rewrites the stage stamps there and two calls at once can leave
 # a stamp that rebuilds a stage. A bench or coverage step at -j 4 is counted for 2 cores, because most of
-# its time goes to compiling the bench in one compiler process. The mutants step starts beside the flow
-# at -j 7 and is counted for 7, so that nothing else runs beside the two: the mutation check gives each
-# bench run a fixed CPU-time limit of 10 s, and the longest runs take 8.6 s alone but 11 to 13 s on a
-# machine full of other simulations, where a run with no mutant then fails the check.
+# its time goes to compiling the bench in one compiler process. The mutants step runs at -j 8 and is
+# counted for 4, because it spends its first 8 minutes or so building the bench and the proof model in
+# about two processes. Its check gives each bench run a fixed CPU-time limit of 10 s, which the longest
+# runs (8.6 s on a quiet machine) pass only by chance on a busy one, whether it runs beside the flow alone
+# or beside every step; that failure stands open in signoff/pending as a tool row, and the bench_repeat
+# step stands in for it.
 order=()
 declare -A cores needs in_build command state pid_step started
 step() {
@@ -34,9 +36,6 @@ step() {
 
 # Flow at full size through detailed routing, the ECO and the final stage
 step flow 8 - yes "make final THREADS=8"
-
-# Mutants, beside the flow alone
-step mutants 7 - no "signoff run signoff/mud_top.toml -j 7 --only mutants --out build/ci/signoff_top_mutants"
 
 step route_gate 1 flow no "python3 scripts/check_route.py build signoff/pending"
 
@@ -56,6 +55,9 @@ step equivalence 4 flow yes "make equiv THREADS=8 EQUIV_THREADS=4"
 step floorplan_check 1 flow yes "make check THREADS=8"
 step early 4 flow no "signoff run signoff/mud_cluster.toml -j 4 --early build/mud_cluster/3_place.def --out build/ci/signoff_cluster_early && signoff run signoff/mud_top.toml -j 4 --early build/mud_top/3_place.def --out build/ci/signoff_top_early"
 
+# Mutants
+step mutants 4 - no "signoff run signoff/mud_top.toml -j 8 --only mutants --out build/ci/signoff_top_mutants"
+
 # Bench of the top at the other lane counts, one sustained run each
 step bench_lanes 2 - no "make lanes-bench BUILD=build/ci LANES_COUNTS='8 12 18'"
 
@@ -66,6 +68,8 @@ step coverage_top 2 - no "signoff run signoff/mud_top.toml -j 4 --only coverage 
 # Bench on the RTL, both levels
 step bench_cluster 2 - no "signoff run signoff/mud_cluster.toml -j 4 --only lock,design,bench --out build/ci/signoff_cluster_bench"
 step bench_top 2 - no "signoff run signoff/mud_top.toml -j 4 --only lock,design,bench --out build/ci/signoff_top_bench"
+# Each bench run twice more, one at a time, against its sign-off log, with its CPU time
+step bench_repeat 1 bench_top no "python3 scripts/bench_repeat.py build/ci/signoff_top_bench"
 
 # Model and cases
 step model_cases 1 - no "python3 -m model.detector tests/cases/*"

@@ -11,12 +11,15 @@ results into a consensus and orders the detected vectors for the demapper. It is
 
 **Release 1.2 is not signed off yet.** Its base adds spare cell groups to both levels (26 in a cluster,
 49 at the top) and trims the cluster's input hold pads, and its change adds `STATUS.DRAINED` to the top in
-metal only, on that base's final top database (`runs/release_1.2.rst`). Whole sign-off runs of the base
-in the development build folder gave SIGNOFF PASS at both levels, and so did the change's whole run on
-its final layout (30 checks, the frozen table included) after a patch that mended the slew limit. No `make signoff`
-from an empty build folder has run on the release 1.2 commit, so release 1.2 is not tagged. Two goals of
-the base are missed and stand in `signoff/pending`: setup of at least +10 ps at every endpoint (the
-cluster's input ports reach +6.3 ps) and the cluster's placed-cell goal (127,126 against 125,000).
+metal only, on that base's final top database (`runs/release_1.2.rst`). The release run
+(`make -j3 signoff SIGNOFF_FLAGS=--release` from an empty build folder at commit 5e48b89) rebuilt final
+DEFs equal by digest to those of the development build, and gave SIGNOFF PASS for the cluster, but the
+base top and the change each failed one check, `mutants`: the repeat of an unmutated bench run (radio at
+the top, mbist on the change) ran out of the check's 10 s CPU-time limit while the run's own other checks
+loaded the machine. Every other check of the base top passed, and the change passed its whole run on the
+same layout in the development build folder. So 1.2 is not tagged. Two goals of the base are missed and
+stand in `signoff/pending`: setup of at least +10 ps at every endpoint (the cluster's input ports reach
++6.3 ps) and the cluster's placed-cell goal (127,126 against 125,000).
 
 **Release 1.1 is commit ac80882** (tag v1.1), signed off from an empty build folder at both levels
 (`runs/release_1.1.rst`). Release 1.0 is commit 440b92b (`runs/release_1.0.rst`), signed off at commit
@@ -50,7 +53,7 @@ run 1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 fro
 | Spare groups within reach | every row point within 30 um | 27.4 um cluster, 26.9 um top | `make check` on the base |
 | The change: cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 30 spare cells used, 901 left | `scripts/eco_diff.py`, the change's `frozen` and `goals` |
 | Coverage | 90% of lines and branches | passed at both levels and on the change | base run 1.2 and the change's whole run |
-| Mutants | 85% of 30, 70% of 20 in control logic | passed at both levels and on the change | base run 1.2 and the change's whole run |
+| Mutants | 85% of 30, 70% of 20 in control logic | passed at both levels and on the change; in the release run of 5e48b89 passed at the cluster (30 of 30, 19 of 20) and stopped with an error at the top and on the change, an unmutated run over the check's CPU-time limit | base run 1.2, the change's whole run, release run 1.2 |
 | Lane count | 8 to 18, planned 16 | 16; 8 to 15 lanes take 40 cycles a subcarrier | `runs/lanes.rst` |
 | Test command | aim 30 minutes | not run on release 1.2; 13 passed, 0 failed in 17.3 minutes at ac80882 | `runs/release_1.1.rst` |
 
@@ -77,6 +80,17 @@ You need the installed tools of the build machine (synthesis, layout, simulation
 KLayout's Python module and Verilator), the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 sign-off command `signoff`, which judges every level and which the project needs. `tools/README.rst`
 says which tool runs each step.
+
+One item of the sign-off command stands open as a tool row in `signoff/pending` at every level:
+`mutants:run`. The mutation check gives each bench run a fixed CPU-time limit of 10 s, which the
+configurations' `patience = 3` does not raise, and runs each unmutated run twice beside its own parallel
+work. The locked bench's radio and mbist runs take 8.4 to 8.7 s of CPU on a quiet machine and 10.1 to
+13.3 s on a busy one, so the repeat is sometimes stopped and reported as "passed once and then did not",
+although every run repeats exactly. That stopped the release run of 1.2 at the top and on the change,
+and two runs of the test command. `scripts/bench_repeat.py` (the test command's `bench_repeat` step)
+stands in for the item: it repeats every run alone and compares the logs. The row leaves the item open,
+so a release run still fails when it happens; the mutant figures themselves pass whenever the check
+finishes (see `runs/release_1.2.rst`).
 
     make final            # both levels from synthesis to the final database, netlist and GDS
     make views            # hand-off views of both levels: LEF, Liberty and SPEF per corner, netlists, SDC, grid DEF
@@ -106,12 +120,14 @@ flow through the final stage with a gate that fails on router violations or nega
 placed levels, and for the `STATUS.DRAINED` change its metal-only stage with the same route gate, its
 equivalence with the patched synthesis and the patched bench. The steps run side by side on the runner's 15 cores (`TEST_CORES`). The flow runs at 8
 threads, and the route gate, equivalence, floorplan check and early sign-off start once it has passed,
-while the steps that read only the RTL and the tests run beside it at `-j 4`. The mutation run starts
-beside the flow at `-j 7` with nothing else, for the CPU-time limit above. Each step's start and result are printed as they happen, its log is kept in
+while the steps that read only the RTL and the tests run beside it at `-j 4` (the mutation run at
+`-j 8`). The `bench_repeat` step (`scripts/bench_repeat.py`) runs every bench run of the top twice more,
+one at a time, and compares both logs with the sign-off log; it prints each run's CPU seconds. Each step's start and result are printed as they happen, its log is kept in
 `build/ci/NAME.log`, and a failing step prints the end of its log. A step that crashes, runs past
 `TEST_STEP_MINUTES` (60) or cannot start because the flow failed counts as failed. You can run some
 steps alone with `TEST_STEPS` (for example `TEST_STEPS="model_cases model_lanes" make test`). The
-command ends in a line of passed and failed steps. The earlier command, which ran the steps one after
+command ends in a line of passed and failed steps; a step whose only failure is the open `mutants:run`
+row passes, and its log shows the item as OPEN. The earlier command, which ran the steps one after
 another, gave 13 passed, 0 failed in 49 minutes in a fresh clone with an empty HOME at commit 440b92b,
 on a machine shared with the release run.
 
@@ -121,12 +137,10 @@ final netlists of commit ac80882 in the release run of 1.1 and passed.
 
 ## State
 
-Release 1.2 is not signed off. Its base passed whole sign-off runs at both levels in the development
-build folder, and the `STATUS.DRAINED` change passed its whole run on the final layout there. No
-`make signoff` from an empty build folder has run on the release 1.2 commit, so 1.2 is not tagged, and
-the per-instance IR and the test command have not run on it (`runs/release_1.2.rst`, section What did
-not run). Two release goals are missed and stand in `signoff/pending`: setup of at least +10 ps at
-every endpoint (cluster input ports at +6.3 ps after six layouts) and the cluster's placed-cell goal
-(127,126 against 125,000). Release 1.1 (commit ac80882, tag v1.1) is the last signed-off release.
+Release 1.2 is not signed off. Its release run from an empty build folder passed the cluster and failed
+the base top and the change on the mutation check's CPU-time limit alone (`runs/release_1.2.rst`,
+section Release run); the per-instance IR gave no verdict on the 1.2 layouts. Two release goals are
+missed and stand in `signoff/pending`: setup of at least +10 ps at every endpoint (cluster input ports at
++6.3 ps after six layouts) and the cluster's placed-cell goal (127,126 against 125,000). Release 1.1 (commit ac80882, tag v1.1) is the last signed-off release.
 Known weaknesses, each with its reason, are listed in `doc/integration.rst`, section Known misses and
 weaknesses.
