@@ -389,6 +389,21 @@ run and the change's whole run in the development build folder on the same final
      - 513.97 mW
      -
 
+Test command
+------------
+
+``.ci/run`` in a fresh clone of commit 555cf26 with an empty HOME and an empty build folder::
+
+   test: mutants: PASS after 14.7 min
+   test: bench_repeat: PASS after 1.5 min
+   test: all steps ended after 21.2 min
+   18 passed, 0 failed
+
+Its mutation step caught 28 of 30 mutants over all modules and 19 of 20 in control logic that time.
+The same command failed its mutation step at commit d7cccfa (on the runner, reason not kept in the
+printed part) and in a trial at commit 9d352dd that ran the step beside the flow alone (the radio run's
+repeat, as in the release run).
+
 What did not run
 ----------------
 

@@ -43,7 +43,7 @@ run 1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 fro
 | SLVT share | at most 28% of cells | cluster 25.8%, top 18.1% | `make slvt-share` on the base |
 | Static IR drop, cluster (limit at peak) | 0.8% | passed | base run 1.2, cluster `ir` |
 | Static IR drop, top with the clusters' power (limit at peak) | 1.6% | passed | base run 1.2, top `ir` |
-| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | not run on the 1.2 base (1.1: worst 2.71%) | `make ir-instances` |
+| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | no verdict on the 1.2 base: the release run was stopped in `u_cluster1` (1.1: worst 2.71%) | `make ir-instances` |
 | Power at peak | none stated (release goal below 527.2 mW, top logic and clock at most 23.4 mW) | 120.2 mW a cluster, 514.0 mW the detector; top logic and clock 16.3 mW | base run 1.2, `power` |
 | Outline | about 1.6:1; cluster at most 52,100 um2, die at most 256,000 um2 | 272.2 x 191.2 um (52,026 um2); 636.3 x 401.8 um (255,633 um2), 1.58:1 | base run 1.2, `goals` |
 | Router violations, DRC and LVS | 0, clean | 0, clean at both levels of the base | base run 1.2 |
@@ -55,7 +55,7 @@ run 1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 fro
 | Coverage | 90% of lines and branches | passed at both levels and on the change | base run 1.2 and the change's whole run |
 | Mutants | 85% of 30, 70% of 20 in control logic | passed at both levels and on the change; in the release run of 5e48b89 passed at the cluster (30 of 30, 19 of 20) and stopped with an error at the top and on the change, an unmutated run over the check's CPU-time limit | base run 1.2, the change's whole run, release run 1.2 |
 | Lane count | 8 to 18, planned 16 | 16; 8 to 15 lanes take 40 cycles a subcarrier | `runs/lanes.rst` |
-| Test command | aim 30 minutes | not run on release 1.2; 13 passed, 0 failed in 17.3 minutes at ac80882 | `runs/release_1.1.rst` |
+| Test command | aim 30 minutes | 18 passed, 0 failed in 21.2 minutes in a fresh clone with an empty HOME at 555cf26 (the mutation step passed that time, 28 of 30 and 19 of 20; it had failed at d7cccfa and in one trial run) | `runs/release_1.2.rst` |
 
 ## Layout of the repository
 
