@@ -409,5 +409,7 @@ What did not run
 
 No ``make signoff`` from an empty build folder has given SIGNOFF PASS for all three configurations on a
 release 1.2 commit (see Release run), so release 1.2 is not tagged and ``make handoff`` has not been run
-for it. The per-instance IR has no verdict on the 1.2 layouts. Sign-off refuses ``--record`` together
+for it. The per-instance IR has no verdict on the 1.2 layouts: a second start on the release run's
+build folder, with nothing else running, spent 1,410 s in the power check of ``u_cluster0`` alone, so the
+four instances need about two hours, and it was stopped there. Sign-off refuses ``--record`` together
 with ``--release``, so the records in ``runs/signoff.csv`` come from the development build folder.
