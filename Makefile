@@ -205,7 +205,10 @@ early: place
 # the top's layout runs beside the cluster's sign-off. Each level's exit status is kept, so that every part
 # runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_CHECKS ?= analysis netlist-sims equiv drained-checks
-SIGNOFF_JOBS   ?= 8
+# Six cores a run: the mutation check stops each bench run at 10 s of CPU, and the top's radio run (its
+# bench as the release run of 5e48b89 built it) took 8.4 s alone, at most 9.6 s with three or five copies
+# beside it, and up to 10.9 s with seven (2 of 8 over 10 s) or 13.8 s with thirteen (runs/release_1.2.rst).
+SIGNOFF_JOBS   ?= 6
 SIGNOFF_FLAGS  ?=
 SIGNOFF_STATUS  = $(BUILD)/signoff_status
 $(SIGNOFF_STATUS)/mud_cluster: cluster-final cluster-views FORCE
