@@ -183,7 +183,11 @@ slot: the channel sender with that slot's first header and the sample sender
 with its first subcarrier. The detector finds slot boundaries only by counting
 from reset. The registers are back at their reset values, so software must
 write ``SLOT_CFG``, ``RHO``, ``GAMMA`` and ``IRQ_EN`` again and then set
-``CTRL.DET_EN``. The streams stay held off until it does.
+``CTRL.DET_EN``. The streams stay held off until it does. ``RHO`` and
+``GAMMA`` must by then hold the restarted slot's own values: a sender that
+already offers the slot's first header has it accepted as soon as ``DET_EN``
+is set, and the bundle takes the values in place at that moment
+(*Margarite-MUD specification*, section Bundle slots).
 
 
 Port budgets
@@ -509,13 +513,25 @@ These are known and stay open. Each is stated where the project documents it.
   the test command keep the check off a busy machine. The runs together take
   about 50 s, above the 40 s that the check's guidance gives.
 * The bench's ``resets`` run passes with case ``slots``, the case of the
-  sign-off runs, but fails with case ``ahead`` (seen at two seeds): after all
-  three resets in mid-traffic, the 48 output beats of the first bundle after
-  the restart differ from the expected ones by 1 to 4 in the last bits, and
-  every later beat matches. In that run the bench restarts the sample and
-  channel streams before it writes the registers again. Whether the bundle
-  took parameters written after its header or the detector holds state across
-  the reset was not found.
+  sign-off runs, but fails with case ``ahead``, which gives every slot its own
+  ``RHO`` and ``GAMMA``: after all three resets in mid-traffic, the output
+  beats of the first bundles of the restarted slot differ from the expected
+  ones by 1 to 4 in the last bits, and every later beat matches. The cause is
+  in the bench, not in the detector. After that restart the bench offers the
+  slot's first channel header at once and then replays the case's register
+  writes in order: ``DET_EN`` with the first slot's ``RHO`` and ``GAMMA``,
+  and only then the later slots' values. The header is accepted between the
+  two, and the bundle takes the values in place then, as the specification's
+  section Bundle slots asks. ``make restart-probe`` shows it: the locked
+  bench's run fails; ``scripts/restart_values.py`` finds that the detector
+  model gives exactly the seen symbols with the first slot's ``RHO`` and
+  ``GAMMA`` and with no other of the 16 pairs that the registers could hold
+  (the script fails on a log whose seen symbols were altered by one LSB); and
+  a copy of the bench that holds the channel until the slot's values are
+  written again (``tests/probes/restart_order.patch``) passes with cases
+  ``ahead`` and ``slots``. The locked bench keeps the run as it is, so the
+  case stays out of its sign-off runs. The integration notes (Resets) give the
+  order that software must keep.
 * The equivalence proof leaves out the top's scan outputs and does not prove
   shift mode. The scan flush on the final netlists covers the chains.
 * Memory faults exist only in the testbench's SRAM models.

@@ -64,11 +64,12 @@ run 1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 fro
 | `rtl/` | SystemVerilog: `common/` wrappers for SRAMs, clock gates and synchronizers, `cluster/` the partition, `top/` the top level |
 | `model/` | bit-accurate Python model, floating-point reference and the test-case generator |
 | `tests/cases/` | generated test cases for the testbench |
+| `tests/probes/` | bench patches that only the probes apply to a copy; never part of the bench |
 | `tb/` | top-level testbench; `tb/macros/` simulation models of the four SRAM types; `tb/netlist/` netlist testbenches |
 | `constraints/` | SDC for each level and mode (func, shift) |
 | `flow/` | layout scripts per level and stage (floorplan, grid, placement, clock tree, routing, ECO, final), and the scan swap and stitch |
 | `tools/` | everything that names the team's tools: synthesis script, make includes, hooks, versions (see `tools/README.rst`) |
-| `mk/` | make include of the project's analysis checks |
+| `mk/` | make includes of the project's analysis checks, the change and the probes |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | project checks, the GDS merge, pictures and the test command |
 | `doc/` | specification, interface, number formats, integration notes, verification and the design review |
@@ -100,6 +101,7 @@ finishes (see `runs/release_1.2.rst`).
     make analysis         # flat timing, SLVT share, clock trees, consensus round trip, per-instance IR,
                           # cells by kind, worst paths
     make lanes-bench      # the top-level bench at 8, 12, 16 and 18 lanes
+    make restart-probe    # the bench's resets run with case ahead: its failure and its cause (see doc/integration.rst)
     make pictures         # pictures of the placed and final levels in runs/
     make drained-final    # the STATUS.DRAINED change: patched RTL, its synthesis and the metal-only stage
     make drained-checks   # the change's flat timing, netlist simulations, equivalence and layout comparison
@@ -110,6 +112,8 @@ A level's stage runs again only when the content of its inputs changes, so a bui
 earlier checkout is reused. `make -j3 signoff` lets the top's layout run beside the cluster's sign-off, and the project's checks beside the change's
 sign-off. The change's sign-off waits for the top's: the mutation check gives each bench run a fixed CPU-time limit of
 10 s, and the longest bench runs take 8.6 s on a quiet machine but 11 to 13 s beside other simulations.
+Each sign-off run uses six cores (`SIGNOFF_JOBS`), since eight copies of the radio run at once took up
+to 10.9 s each and six at most 9.6 s (*Runs*, section Release 1.2).
 `make signoff SIGNOFF_FLAGS=--release` runs the release bars, and `SIGNOFF_FLAGS=--record` writes the
 figures into `runs/signoff.csv`.
 
