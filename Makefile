@@ -218,13 +218,14 @@ $(SIGNOFF_STATUS)/mud_top: top-final top-views $(SIGNOFF_STATUS)/mud_cluster FOR
 	@mkdir -p $(@D)
 	signoff run signoff/mud_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $@
 # The change's run reads the base's final top and the cluster's report. It waits for the top's run to end,
-# because the mutation check gives each bench run a fixed CPU-time limit of 10 s, which the longest runs
-# (8.6 s alone) pass only on a machine that is not busy with another whole run. Under make -j3 the project's
-# checks run beside it instead.
+# and the project's checks wait for the change's, because the mutation check gives each bench run a fixed
+# CPU-time limit of 10 s, which the longest runs (8.4 to 8.6 s alone) pass only on a machine that is not
+# busy with other work: in the release runs of 5e48b89 and bd00df5 the change's check stopped a repeat
+# while the project's checks ran beside it (held to three of the 15 cores in the second).
 $(SIGNOFF_STATUS)/mud_top_drained: drained-final $(SIGNOFF_STATUS)/mud_cluster | $(SIGNOFF_STATUS)/mud_top
 	@mkdir -p $(@D)
 	signoff run signoff/mud_top_drained.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $@
-$(SIGNOFF_STATUS)/checks: $(SIGNOFF_STATUS)/mud_top drained-final FORCE
+$(SIGNOFF_STATUS)/checks: $(SIGNOFF_STATUS)/mud_top drained-final FORCE | $(SIGNOFF_STATUS)/mud_top_drained
 	@mkdir -p $(@D)
 	$(MAKE) $(SIGNOFF_CHECKS); echo $$? > $@
 signoff-cluster: $(SIGNOFF_STATUS)/mud_cluster

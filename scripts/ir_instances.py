@@ -2,6 +2,7 @@
 """Static IR drop of the four cluster instances, each at its own activity."""
 
 import argparse
+import concurrent.futures
 import csv
 import glob
 import gzip
@@ -10,6 +11,7 @@ import pathlib
 import re
 import subprocess
 import sys
+import threading
 import time
 import tomllib
 
@@ -82,14 +84,19 @@ def wait_for_memory(needed_gb, timeout_s):
         time.sleep(60)
 
 
-def run_signoff(config, out, cores):
+PRINT_LOCK = threading.Lock()
+
+
+def run_signoff(config, out, cores, tag):
     command = ["signoff", "run", str(config), "--only", "power,ir", "--out", str(out), "-j", str(cores)]
-    print("ir instances: " + " ".join(command), flush=True)
+    with PRINT_LOCK:
+        print("ir instances: " + " ".join(command), flush=True)
     with open(f"{out}.log", "w") as log:
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             log.write(line)
-            print("  " + line.rstrip(), flush=True)
+            with PRINT_LOCK:
+                print(f"  {tag}: " + line.rstrip(), flush=True)
         return process.wait()
 
 
@@ -193,6 +200,7 @@ def main():
     parser.add_argument("--cores", type=int, default=4)
     parser.add_argument("--memory-gb", type=float, default=14.0)
     parser.add_argument("--wait-s", type=int, default=3600)
+    parser.add_argument("--parallel", type=int, default=2, help="instances run at once, each with --cores")
     parser.add_argument("--top", type=pathlib.Path, help="a sign-off run of the top, for the split of the limit")
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
@@ -205,24 +213,42 @@ def main():
     configs = write_configs(folder, args.definition)
     print(f"ir instances: limit {limit}% of {volts} V, configurations in {folder}")
 
-    # run the instances one at a time
+    # run the instances, --parallel at a time
+    # Each run waits, when it starts, until the machine has the memory that it takes.
+    start_lock = threading.Lock()
+
+    def run_one(instance):
+        out = args.out / f"ir_u{instance[-1]}"
+        if not args.judge_only:
+            # The next start waits a minute, so that it sees this run's memory.
+            start_lock.acquire()
+            try:
+                available = wait_for_memory(args.memory_gb, args.wait_s)
+            except Failure:
+                start_lock.release()
+                raise
+            threading.Timer(60, start_lock.release).start()
+            with PRINT_LOCK:
+                print(f"ir instances: {instance}, {available:.0f} GB free")
+            process_start = time.time()
+            status = run_signoff(configs[instance], out, args.cores, instance)
+            with PRINT_LOCK:
+                print(f"ir instances: {instance} run ended with {status} after {time.time() - process_start:.0f} s")
+        return read_drops(out, volts)
+
     failures = []
     results = {}
-    for instance in args.only:
-        out = args.out / f"ir_u{instance[-1]}"
-        try:
-            if not args.judge_only:
-                available = wait_for_memory(args.memory_gb, args.wait_s)
-                print(f"ir instances: {instance}, {available:.0f} GB free")
-                status = run_signoff(configs[instance], out, args.cores)
-                print(f"ir instances: {instance} run ended with {status}")
-            results[instance] = read_drops(out, volts)
-            picture = args.pictures / f"ir_{instance}.png"
-            ir_map.draw(results[instance], instance, 1.25 * limit, picture, volts, factor=1.25)
-            print(f"ir instances: {instance} map in {picture}")
-        except Failure as failure:
-            print(f"FAIL: {instance}: {failure}")
-            failures.append(instance)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.parallel)) as pool:
+        futures = {instance: pool.submit(run_one, instance) for instance in args.only}
+        for instance in args.only:
+            try:
+                results[instance] = futures[instance].result()
+                picture = args.pictures / f"ir_{instance}.png"
+                ir_map.draw(results[instance], instance, 1.25 * limit, picture, volts, factor=1.25)
+                print(f"ir instances: {instance} map in {picture}")
+            except Failure as failure:
+                print(f"FAIL: {instance}: {failure}")
+                failures.append(instance)
 
     # judge each instance against the limit
     print(f"\n{'instance':<12} {'power':>9} {'VDD drop':>15} {'VSS drop':>15} {'limit':>7}")

@@ -109,11 +109,12 @@ finishes (see `runs/release_1.2.rst`).
     make test             # the test command that CI runs
 
 A level's stage runs again only when the content of its inputs changes, so a build folder kept from an
-earlier checkout is reused. `make -j3 signoff` lets the top's layout run beside the cluster's sign-off, and the project's checks beside the change's
-sign-off. The change's sign-off waits for the top's: the mutation check gives each bench run a fixed CPU-time limit of
-10 s, and the longest bench runs take 8.6 s on a quiet machine but 11 to 13 s beside other simulations.
-Each sign-off run uses six cores (`SIGNOFF_JOBS`), since eight copies of the radio run at once took up
-to 10.9 s each and six at most 9.6 s (*Runs*, section Release 1.2).
+earlier checkout is reused. `make -j2 signoff` lets the top's layout run beside the cluster's sign-off. The
+sign-off runs then follow one another, and the project's checks come last, with the per-instance IR two
+instances at a time: the mutation check gives each bench run a fixed CPU-time limit of 10 s, and the longest
+bench runs take 8.4 to 8.6 s on a quiet machine but 11 to 13 s beside other simulations. Each sign-off run uses
+six cores (`SIGNOFF_JOBS`), since eight copies of the radio run at once took up to 10.9 s each and six at most
+9.6 s (*Runs*, section Release 1.2).
 `make signoff SIGNOFF_FLAGS=--release` runs the release bars, and `SIGNOFF_FLAGS=--record` writes the
 figures into `runs/signoff.csv`.
 
