@@ -114,7 +114,7 @@ drained-netlist-sims: $(DRAINED_LAYOUT)/6_final.v $(DRAINED_DESIGN)
 drained-flat-timing: $(DRAINED_LAYOUT)/6_final.odb
 	$(MAKE) flat-timing ANALYSIS=$(BUILD)/analysis_drained FLAT_DB_mud_top=$(DRAINED_LAYOUT)/6_final.odb
 
-# the change's checks beside its sign-off
+# the change's own checks: flat timing, netlist simulations, equivalence and the layout comparison
 drained-checks: drained-flat-timing drained-netlist-sims equiv-drained-final
 	$(PYTHON) scripts/eco_diff.py $(BUILD)/mud_top/6_final.def $(DRAINED_LAYOUT)/6_final.def | tee $(BUILD)/eco/drained/eco_diff.txt
 .NOTPARALLEL: drained-checks
