@@ -505,12 +505,13 @@ These are known and stay open. Each is stated where the project documents it.
   survived count as caught by hanging, so the check's figures vary with the
   load (28, 27 and 28 of 30 over all modules in three runs on the same RTL
   and bench). The test command failed its mutation step once for a reason that
-  its output did not keep, and passed when repeated. In the release run of
-  1.2 the check stopped with an error at the top and on the change, each on
-  the repeat of an unmutated run, so 1.2 is not signed off (*Runs*, section
-  Release 1.2). The item stands open as a tool row in the pending list, with
-  a script that repeats every bench run alone as its stand-in. The locked bench and the RTL cannot change, so the make targets and
-  the test command keep the check off a busy machine. The runs together take
+  its output did not keep, and passed when repeated. In the first release
+  run of 1.2 the check stopped with an error at the top and on the change,
+  and in the second on the change, each on the repeat of an unmutated run, so
+  1.2 is not signed off (*Runs*, section Release 1.2). The item stands open as a tool row in the pending list, with
+  a script that repeats every bench run alone as its stand-in. The locked bench and the RTL cannot change, so the make targets (six cores
+  a sign-off run, the project's checks after the last one) and the test
+  command keep the check off a busy machine. The runs together take
   about 50 s, above the 40 s that the check's guidance gives.
 * The bench's ``resets`` run passes with case ``slots``, the case of the
   sign-off runs, but fails with case ``ahead``, which gives every slot its own

@@ -400,3 +400,13 @@ something.
      - 0
      - as the rows above
      - release_1.2.rst
+   * - mud_cluster, mud_top, mud_top_drained
+     - release run of bd00df5 from an empty build folder (cluster and top PASS; change FAIL, ``mutants`` only; project's checks pass, per-instance IR worst 2.75%)
+     - final DEFs equal by digest to the rows above
+     - sign-off 6.3 and 19.5
+     - 0
+     - sign-off 3.1 and 7.0
+     - none reported
+     - 0
+     - as the rows above
+     - release_1.2.rst

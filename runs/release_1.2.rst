@@ -268,8 +268,8 @@ Change against the base
      - 196
      - 193
 
-Release run
------------
+First release run
+-----------------
 
 ``make -j3 signoff SIGNOFF_FLAGS=--release`` ran from an empty build folder in a fresh checkout of commit
 5e48b89, with the lock present. It rebuilt both levels and the change, and their final DEFs equal those
@@ -419,6 +419,93 @@ run and the change's whole run in the development build folder on the same final
      - 513.97 mW
      -
 
+Second release run
+------------------
+
+``make -j3 signoff SIGNOFF_FLAGS=--release`` ran again from an empty build folder in a fresh checkout of
+commit bd00df5, with the lock present and sign-off at six cores a run (``SIGNOFF_JOBS``). The layout of
+both levels and the change took about ten minutes. The final DEFs equal those of the first release run
+and of the development build folder by SHA-256 (cluster ``1ce52fb9...``, base top ``ca0e5fe4...``, change
+``bd3634a3...``, as in the table above).
+
+* mud_cluster: SIGNOFF PASS, 29 passed, with the release bars (70 minutes). Setup +6.285 ps, hold
+  +3.079 ps, 120.16 mW; ``mutants`` caught 29 of 30 over all modules (1 other proved equivalent) and
+  20 of 20 in control logic; the survivor is mutant 12, listed in *Verification*.
+* mud_top (base): SIGNOFF PASS, 30 passed, ``levels``, ``goals`` and ``record`` among them, with the
+  release bars (77 minutes). Setup +19.515 ps, hold +7.043 ps, 513.96 mW; ``mutants`` caught 29 of 30
+  and 19 of 20 (survivors 21 and 90, listed in *Verification*). Nothing else ran on the machine then.
+* mud_top, the change: SIGNOFF FAIL. 30 checks passed, ``frozen`` (8 of 8 items, 0 changes each),
+  ``goals`` (cells added, removed, resized and moved all 0, die area, slot cycles), ``slack``, ``drc``
+  and ``record`` among them (setup +19.546 ps, hold +7.043 ps, 513.97 mW). ``mutants`` stopped with an
+  error, under the pending row ``mud_top-drained:mutants:run``::
+
+     ERROR mutants      0 of 1 items passed, 2287 s
+             error run: run test=radio,case=full41,repeat=2,verilator+quiet of mud_tb passed once and then did not
+
+  The project's checks ran beside it, as the Makefile of that commit scheduled them. From the start
+  of the change's run until its mutation check had ended, they were held to three of the 15 cores
+  (``taskset`` on the checks' make and everything under it, set by hand from outside the run), so that
+  at most nine processes ran at once; the repeat was still stopped.
+
+With ``--release`` an open item fails the release, so release 1.2 is again not signed off and not
+tagged. Since then the project's checks wait for the change's sign-off (``Makefile``), and the
+per-instance IR runs two instances at a time to win back the time (``scripts/ir_instances.py``
+``--parallel``); that schedule has not yet had a whole release run.
+
+``scripts/compare_slack.py`` on this run's two reports of the top gives every figure of the table above
+unchanged, to 0.1 ps and 0.01 mW, with both columns now from the release run.
+
+``make handoff`` in that build folder wrote both hand-off folders (the top as changed). Their manifests
+name the run's sign-off verdicts (cluster PASS, the change FAIL) and the commit "with local changes",
+which are the IR maps that the run's per-instance IR writes into ``runs/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Manifest
+     - SHA-256
+   * - ``handoff/mud_cluster/MANIFEST.json``
+     - ``7810df5f041c814027e244d25f78ec0b952c193b2fe3c7bcbc63a6dd4692313c``
+   * - ``handoff/mud_top/MANIFEST.json``
+     - ``1be65268b894dbb0d6bffc460d485ded97795a2cb9645397976101b239ebfd84``
+
+The project's checks of this run: all passed (status 0), after the change's sign-off had ended. Flat timing of
+the base and the change at SS and FF in func mode (ports +18.2 ps in the base and +18.3 ps with the change against the
+mean over both levels, registers +11.1 ps setup and +5.8 ps hold in both, 0 failing endpoints), the SLVT share (25.8% cluster, 18.1%
+top), cell kinds (0 cells of no known kind), worst paths, the clock report, the consensus round trip
+(8 cycles), the scan share (99.433% of 109,178 flops in the base, 99.430% with the change), equivalence
+of all five netlists (EQUIVALENT each) and the 14 netlist simulation runs (14 passed). The per-instance
+IR gave its first verdict on the 1.2 layouts, each instance at its own activity (``make ir-instances``
+in the run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Own drop VDD, VSS
+     - With the top's at its pins, at 1.25 x peak
+     - Limit
+   * - u_cluster0
+     - 0.742%, 0.679%
+     - VDD 2.75%, VSS 2.14%
+     - 3%
+   * - u_cluster1
+     - 0.742%, 0.679%
+     - VDD 2.73%, VSS 2.16%
+     - 3%
+   * - u_cluster2
+     - 0.742%, 0.679%
+     - VDD 2.36%, VSS 2.74%
+     - 3%
+   * - u_cluster3
+     - 0.742%, 0.679%
+     - VDD 2.33%, VSS 2.72%
+     - 3%
+
+The worst is 2.75% (u_cluster0, VDD; release 1.1: 2.71%). The maps ``runs/ir_u_cluster*.png`` and
+``runs/ir_mud_top.png`` are the ones that this run wrote (generated by ``scripts/ir_instances.py``).
+The whole ``make`` ended after 4 h 32 min with exit 2, on the change's status alone.
+
 Test command
 ------------
 
@@ -438,8 +525,9 @@ What did not run
 ----------------
 
 No ``make signoff`` from an empty build folder has given SIGNOFF PASS for all three configurations on a
-release 1.2 commit (see Release run), so release 1.2 is not tagged and ``make handoff`` has not been run
-for it. The per-instance IR has no verdict on the 1.2 layouts: a second start on the release run's
-build folder, with nothing else running, spent 1,410 s in the power check of ``u_cluster0`` alone, so the
-four instances need about two hours, and it was stopped there. Sign-off refuses ``--record`` together
+release 1.2 commit (see First and Second release run): in both, the change's mutation check stopped the
+repeat of an unmutated bench run at its 10 s CPU limit. So release 1.2 is not tagged; the hand-off
+folders of the second run exist only in its build folder, with the change's sign-off verdict FAIL in the
+top's manifest. The schedule that now keeps the project's checks off the change's sign-off has had no
+whole release run. Sign-off refuses ``--record`` together
 with ``--release``, so the records in ``runs/signoff.csv`` come from the development build folder.

@@ -11,15 +11,17 @@ results into a consensus and orders the detected vectors for the demapper. It is
 
 **Release 1.2 is not signed off yet.** Its base adds spare cell groups to both levels (26 in a cluster,
 49 at the top) and trims the cluster's input hold pads, and its change adds `STATUS.DRAINED` to the top in
-metal only, on that base's final top database (`runs/release_1.2.rst`). The release run
-(`make -j3 signoff SIGNOFF_FLAGS=--release` from an empty build folder at commit 5e48b89) rebuilt final
-DEFs equal by digest to those of the development build, and gave SIGNOFF PASS for the cluster, but the
-base top and the change each failed one check, `mutants`: the repeat of an unmutated bench run (radio at
-the top, mbist on the change) ran out of the check's 10 s CPU-time limit while the run's own other checks
-loaded the machine. Every other check of the base top passed, and the change passed its whole run on the
-same layout in the development build folder. So 1.2 is not tagged. Two goals of the base are missed and
-stand in `signoff/pending`: setup of at least +10 ps at every endpoint (the cluster's input ports reach
-+6.3 ps) and the cluster's placed-cell goal (127,126 against 125,000).
+metal only, on that base's final top database (`runs/release_1.2.rst`). Two release runs
+(`make -j3 signoff SIGNOFF_FLAGS=--release` from an empty build folder, at commits 5e48b89 and bd00df5)
+rebuilt final DEFs equal by digest to those of the development build. In the second, the cluster and the
+base top gave SIGNOFF PASS with the release bars and the project's checks all passed, the per-instance
+IR included (worst 2.75%); the change passed 30 checks, `frozen` and its zero-cell goals among them, and
+failed one, `mutants`: the repeat of an unmutated bench run (radio) ran out of the check's fixed 10 s
+CPU-time limit while the project's checks ran beside it. That item is a tool row in `signoff/pending`,
+and with `--release` it still fails the release, so 1.2 is not tagged. The project's checks now wait
+for the change's sign-off. Two goals of the base are missed and stand in `signoff/pending`: setup of at
+least +10 ps at every endpoint (the cluster's input ports reach +6.3 ps) and the cluster's placed-cell
+goal (127,126 against 125,000).
 
 **Release 1.1 is commit ac80882** (tag v1.1), signed off from an empty build folder at both levels
 (`runs/release_1.1.rst`). Release 1.0 is commit 440b92b (`runs/release_1.0.rst`), signed off at commit
@@ -43,7 +45,7 @@ run 1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 fro
 | SLVT share | at most 28% of cells | cluster 25.8%, top 18.1% | `make slvt-share` on the base |
 | Static IR drop, cluster (limit at peak) | 0.8% | passed | base run 1.2, cluster `ir` |
 | Static IR drop, top with the clusters' power (limit at peak) | 1.6% | passed | base run 1.2, top `ir` |
-| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | no verdict on the 1.2 base: the release run was stopped in `u_cluster1` (1.1: worst 2.71%) | `make ir-instances` |
+| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | worst 2.75% (u_cluster0 VDD), every instance and rail passes (1.1: 2.71%) | second release run 1.2, `make ir-instances` |
 | Power at peak | none stated (release goal below 527.2 mW, top logic and clock at most 23.4 mW) | 120.2 mW a cluster, 514.0 mW the detector; top logic and clock 16.3 mW | base run 1.2, `power` |
 | Outline | about 1.6:1; cluster at most 52,100 um2, die at most 256,000 um2 | 272.2 x 191.2 um (52,026 um2); 636.3 x 401.8 um (255,633 um2), 1.58:1 | base run 1.2, `goals` |
 | Router violations, DRC and LVS | 0, clean | 0, clean at both levels of the base | base run 1.2 |
@@ -53,7 +55,7 @@ run 1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 fro
 | Spare groups within reach | every row point within 30 um | 27.4 um cluster, 26.9 um top | `make check` on the base |
 | The change: cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 30 spare cells used, 901 left | `scripts/eco_diff.py`, the change's `frozen` and `goals` |
 | Coverage | 90% of lines and branches | passed at both levels and on the change | base run 1.2 and the change's whole run |
-| Mutants | 85% of 30, 70% of 20 in control logic | passed at both levels and on the change; in the release run of 5e48b89 passed at the cluster (30 of 30, 19 of 20) and stopped with an error at the top and on the change, an unmutated run over the check's CPU-time limit | base run 1.2, the change's whole run, release run 1.2 |
+| Mutants | 85% of 30, 70% of 20 in control logic | passed at both levels and on the change; in the second release run passed at the cluster (29 of 30, 20 of 20) and the top (29 of 30, 19 of 20) and stopped with an error on the change, an unmutated run over the check's CPU-time limit (tool row in `signoff/pending`) | base run 1.2, the change's whole run, release runs 1.2 |
 | Lane count | 8 to 18, planned 16 | 16; 8 to 15 lanes take 40 cycles a subcarrier | `runs/lanes.rst` |
 | Test command | aim 30 minutes | 18 passed, 0 failed in 21.2 minutes in a fresh clone with an empty HOME at 555cf26 (the mutation step passed that time, 28 of 30 and 19 of 20; it had failed at d7cccfa and in one trial run) | `runs/release_1.2.rst` |
 
@@ -142,9 +144,9 @@ final netlists of commit ac80882 in the release run of 1.1 and passed.
 
 ## State
 
-Release 1.2 is not signed off. Its release run from an empty build folder passed the cluster and failed
-the base top and the change on the mutation check's CPU-time limit alone (`runs/release_1.2.rst`,
-section Release run); the per-instance IR gave no verdict on the 1.2 layouts. Two release goals are
+Release 1.2 is not signed off. Its second release run from an empty build folder (commit bd00df5)
+passed the cluster, the base top and the project's checks, and failed the change on the mutation check's
+CPU-time limit alone (`runs/release_1.2.rst`, section Second release run). Two release goals are
 missed and stand in `signoff/pending`: setup of at least +10 ps at every endpoint (cluster input ports at
 +6.3 ps after six layouts) and the cluster's placed-cell goal (127,126 against 125,000). Release 1.1 (commit ac80882, tag v1.1) is the last signed-off release.
 Known weaknesses, each with its reason, are listed in `doc/integration.rst`, section Known misses and
