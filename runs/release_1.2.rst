@@ -447,6 +447,11 @@ and of the development build folder by SHA-256 (cluster ``1ce52fb9...``, base to
   (``taskset`` on the checks' make and everything under it, set by hand from outside the run), so that
   at most nine processes ran at once; the repeat was still stopped.
 
+After the whole ``make`` had ended, ``signoff run signoff/mud_top_drained.toml -j 6 --only mutants`` on
+the same build folder, with nothing else running, passed in 17 minutes: 30 of 30 over all modules (1
+other proved equivalent) and 19 of 20 in control logic, the survivor being mutant 106, listed in
+*Verification*. Being a ``--only`` run, it is no sign-off.
+
 With ``--release`` an open item fails the release, so release 1.2 is again not signed off and not
 tagged. Since then the project's checks wait for the change's sign-off (``Makefile``), and the
 per-instance IR runs two instances at a time to win back the time (``scripts/ir_instances.py``
