@@ -475,7 +475,10 @@ These are known and stay open. Each is stated where the project documents it.
   1.2*); the goal is listed as pending.
 * The cluster holds 127,126 placed cells other than spares, against the
   release goal of 125,000, because setup repair in the clock tree stage
-  added more cells on the placement that the spare groups changed.
+  added more cells on the placement that the spare groups changed. Of four
+  layout trials (*Runs*, section Release 1.2, Placed-cell trials), a lower
+  price of area against period reaches 119,991 cells but takes the input
+  ports' setup from +6.0 to +3.7 ps; the base is kept.
 * Unused spare flip-flops (104 a cluster, 193 at the top after the
   ``STATUS.DRAINED`` change) are off the scan chains by design. They are
   clocked, with D, SI and SE tied low.
@@ -507,10 +510,12 @@ These are known and stay open. Each is stated where the project documents it.
   and bench). The test command failed its mutation step once for a reason that
   its output did not keep, and passed when repeated. In the first release
   run of 1.2 the check stopped with an error at the top and on the change,
-  and in the second on the change, each on the repeat of an unmutated run, so
-  1.2 is not signed off (*Runs*, section Release 1.2). The item stands open as a tool row in the pending list, with
+  in the second on the change, and in the third at the top with nothing
+  else running, each on the repeat of an unmutated run, so 1.2 is not
+  signed off (*Runs*, section Release 1.2). The item stands open as a tool row in the pending list, with
   a script that repeats every bench run alone as its stand-in. The locked bench and the RTL cannot change, so the make targets (six cores
-  a sign-off run, the project's checks after the last one) and the test
+  for the cluster's sign-off run and four for the top's and the change's, the
+  project's checks after the last one) and the test
   command keep the check off a busy machine. The runs together take
   about 50 s, above the 40 s that the check's guidance gives.
 * The bench's ``resets`` run passes with case ``slots``, the case of the

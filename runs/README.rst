@@ -410,3 +410,23 @@ something.
      - 0
      - as the rows above
      - release_1.2.rst
+   * - mud_cluster, mud_top
+     - release run of 0a2a1d3 from an empty build folder (cluster PASS; top FAIL, ``mutants`` only; stopped before the change's verdict and the project's checks)
+     - final DEFs equal by digest to the rows above
+     - sign-off 6.3 and 19.5
+     - 0
+     - sign-off 3.1 and 7.0
+     - none reported
+     - 0
+     - as the rows above
+     - release_1.2.rst
+   * - mud_cluster trials
+     - ``make cell-trials`` from the base's placed cluster: four settings of setup repair's price and rebuilding (no sign-off run)
+     - final, in four build folders
+     - -8.6 to +3.7 (final stage, SS)
+     - not recorded
+     - 2.8 to 5.1 (final stage, FF)
+     - none reported
+     - 0
+     - 119,991 to 127,403 placed cells
+     - release_1.2.rst

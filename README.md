@@ -11,17 +11,20 @@ results into a consensus and orders the detected vectors for the demapper. It is
 
 **Release 1.2 is not signed off yet.** Its base adds spare cell groups to both levels (26 in a cluster,
 49 at the top) and trims the cluster's input hold pads, and its change adds `STATUS.DRAINED` to the top in
-metal only, on that base's final top database (`runs/release_1.2.rst`). Two release runs
-(`make -j3 signoff SIGNOFF_FLAGS=--release` from an empty build folder, at commits 5e48b89 and bd00df5)
-rebuilt final DEFs equal by digest to those of the development build. In the second, the cluster and the
-base top gave SIGNOFF PASS with the release bars and the project's checks all passed, the per-instance
-IR included (worst 2.75%); the change passed 30 checks, `frozen` and its zero-cell goals among them, and
-failed one, `mutants`: the repeat of an unmutated bench run (radio) ran out of the check's fixed 10 s
-CPU-time limit while the project's checks ran beside it. That item is a tool row in `signoff/pending`,
-and with `--release` it still fails the release, so 1.2 is not tagged. The project's checks now wait
-for the change's sign-off. Two goals of the base are missed and stand in `signoff/pending`: setup of at
-least +10 ps at every endpoint (the cluster's input ports reach +6.3 ps) and the cluster's placed-cell
-goal (127,126 against 125,000).
+metal only, on that base's final top database (`runs/release_1.2.rst`). Three release runs
+(`make signoff SIGNOFF_FLAGS=--release` from an empty build folder, at commits 5e48b89, bd00df5 and
+0a2a1d3) rebuilt final DEFs equal by digest to those of the development build. In the second, the
+cluster and the base top gave SIGNOFF PASS with the release bars and the project's checks all passed,
+the per-instance IR included (worst 2.75%); the change passed 30 checks, `frozen` and its zero-cell goals
+among them, and failed one, `mutants`: the repeat of an unmutated bench run (radio) ran out of the
+check's fixed 10 s CPU-time limit. In the third, the cluster passed again and the base top failed on the
+same item at six cores a run with nothing else on the machine, and the run was stopped. That item is a
+tool row in `signoff/pending`, and with `--release` it still fails the release, so 1.2 is not tagged.
+The top's and the change's sign-offs now run at four cores, at which a whole run of the same top passed
+the item. Two goals of the base are missed and stand in `signoff/pending`: setup of at least +10 ps at
+every endpoint (the cluster's input ports reach +6.3 ps) and the cluster's placed-cell goal (127,126
+against 125,000; of four layout trials, a lower price of area against period in setup repair reaches
+119,991 cells but takes the input ports' setup from +6.0 to +3.7 ps, so the base is kept).
 
 **Release 1.1 is commit ac80882** (tag v1.1), signed off from an empty build folder at both levels
 (`runs/release_1.1.rst`). Release 1.0 is commit 440b92b (`runs/release_1.0.rst`), signed off at commit
@@ -49,13 +52,13 @@ run 1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 fro
 | Power at peak | none stated (release goal below 527.2 mW, top logic and clock at most 23.4 mW) | 120.2 mW a cluster, 514.0 mW the detector; top logic and clock 16.3 mW | base run 1.2, `power` |
 | Outline | about 1.6:1; cluster at most 52,100 um2, die at most 256,000 um2 | 272.2 x 191.2 um (52,026 um2); 636.3 x 401.8 um (255,633 um2), 1.58:1 | base run 1.2, `goals` |
 | Router violations, DRC and LVS | 0, clean | 0, clean at both levels of the base | base run 1.2 |
-| Cells, cluster | 144,000 (locked), release goal 125,000 placed | 99,153 synthesized, 127,126 placed and 572 spares (pending for the goal) | `make cell-kinds` on the base |
+| Cells, cluster | 144,000 (locked), release goal 125,000 placed | 99,153 synthesized, 127,126 placed and 572 spares (pending for the goal; four layout trials, the best 119,991 at +3.7 ps setup, not taken) | `make cell-kinds` on the base |
 | Cells, top | 60,000 (locked), release goal 41,800 placed | 27,864 synthesized, 39,065 placed and 1,078 spares | `make cell-kinds` on the base |
 | Hold pads on scan-in pins | release goal 400 a cluster, 50 at the top | 69 and 13 | `make cell-kinds` on the base |
 | Spare groups within reach | every row point within 30 um | 27.4 um cluster, 26.9 um top | `make check` on the base |
 | The change: cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 30 spare cells used, 901 left | `scripts/eco_diff.py`, the change's `frozen` and `goals` |
 | Coverage | 90% of lines and branches | passed at both levels and on the change | base run 1.2 and the change's whole run |
-| Mutants | 85% of 30, 70% of 20 in control logic | passed at both levels and on the change; in the second release run passed at the cluster (29 of 30, 20 of 20) and the top (29 of 30, 19 of 20) and stopped with an error on the change, an unmutated run over the check's CPU-time limit (tool row in `signoff/pending`) | base run 1.2, the change's whole run, release runs 1.2 |
+| Mutants | 85% of 30, 70% of 20 in control logic | passed at both levels and on the change; in the second release run passed at the cluster (29 of 30, 20 of 20) and the top (29 of 30, 19 of 20) and stopped with an error on the change, an unmutated run over the check's CPU-time limit (tool row in `signoff/pending`); in the third passed at the cluster (30 of 30, 20 of 20) and stopped so at the top at six cores; a whole run of the same top at four cores passed it | base run 1.2, the change's whole run, release runs 1.2 |
 | Lane count | 8 to 18, planned 16 | 16; 8 to 15 lanes take 40 cycles a subcarrier | `runs/lanes.rst` |
 | Test command | aim 30 minutes | 18 passed, 0 failed in 21.2 minutes in a fresh clone with an empty HOME at 555cf26 (the mutation step passed that time, 28 of 30 and 19 of 20; it had failed at d7cccfa and in one trial run) | `runs/release_1.2.rst` |
 
@@ -104,6 +107,7 @@ finishes (see `runs/release_1.2.rst`).
                           # cells by kind, worst paths
     make lanes-bench      # the top-level bench at 8, 12, 16 and 18 lanes
     make restart-probe    # the bench's resets run with case ahead: its failure and its cause (see doc/integration.rst)
+    make cell-trials      # the cluster's layout from its placement with other settings of setup repair, for fewer cells
     make pictures         # pictures of the placed and final levels in runs/
     make drained-final    # the STATUS.DRAINED change: patched RTL, its synthesis and the metal-only stage
     make drained-checks   # the change's flat timing, netlist simulations, equivalence and layout comparison
@@ -114,9 +118,11 @@ A level's stage runs again only when the content of its inputs changes, so a bui
 earlier checkout is reused. `make -j2 signoff` lets the top's layout run beside the cluster's sign-off. The
 sign-off runs then follow one another, and the project's checks come last, with the per-instance IR two
 instances at a time: the mutation check gives each bench run a fixed CPU-time limit of 10 s, and the longest
-bench runs take 8.4 to 8.6 s on a quiet machine but 11 to 13 s beside other simulations. Each sign-off run uses
-six cores (`SIGNOFF_JOBS`), since eight copies of the radio run at once took up to 10.9 s each and six at most
-9.6 s (*Runs*, section Release 1.2).
+bench runs take 8.4 to 8.6 s on a quiet machine but 11 to 13 s beside other simulations. The cluster's
+sign-off uses six cores (`SIGNOFF_JOBS`) and the top's and the change's four (`SIGNOFF_JOBS_TOP`): eight
+copies of the radio run at once took up to 10.9 s each and six at most 9.6 s, the top's check stopped
+the radio run's repeat at six cores in the third release run of 1.2 with nothing else running, and a
+whole run of the same top at four cores passed it (*Runs*, section Release 1.2).
 `make signoff SIGNOFF_FLAGS=--release` runs the release bars, and `SIGNOFF_FLAGS=--record` writes the
 figures into `runs/signoff.csv`.
 
@@ -146,8 +152,10 @@ final netlists of commit ac80882 in the release run of 1.1 and passed.
 
 Release 1.2 is not signed off. Its second release run from an empty build folder (commit bd00df5)
 passed the cluster, the base top and the project's checks, and failed the change on the mutation check's
-CPU-time limit alone (`runs/release_1.2.rst`, section Second release run). Two release goals are
-missed and stand in `signoff/pending`: setup of at least +10 ps at every endpoint (cluster input ports at
-+6.3 ps after six layouts) and the cluster's placed-cell goal (127,126 against 125,000). Release 1.1 (commit ac80882, tag v1.1) is the last signed-off release.
+CPU-time limit alone; the third (commit 0a2a1d3) passed the cluster and failed the base top the same
+way (`runs/release_1.2.rst`, sections Second and Third release run). Two release goals are missed and
+stand in `signoff/pending`: setup of at least +10 ps at every endpoint (cluster input ports at +6.3 ps
+after six layouts) and the cluster's placed-cell goal (127,126 against 125,000, with four trials in
+`runs/release_1.2.rst`, section Placed-cell trials). Release 1.1 (commit ac80882, tag v1.1) is the last signed-off release.
 Known weaknesses, each with its reason, are listed in `doc/integration.rst`, section Known misses and
 weaknesses.
