@@ -639,8 +639,9 @@ What did not run
 No ``make signoff`` from an empty build folder has given SIGNOFF PASS for all three configurations on a
 release 1.2 commit (see First, Second and Third release run): in each, the mutation check of the top or
 the change stopped the repeat of an unmutated bench run at its 10 s CPU limit. So release 1.2 is not
-tagged; the hand-off folders of the second run exist only in its build folder, with the change's
-sign-off verdict FAIL in the top's manifest. The schedule that runs the top and the change at four
+tagged; the hand-off folders of the second run, with the change's sign-off verdict FAIL in the top's
+manifest, were written only into that run's build folder, which has since been deleted; their manifest
+digests are above. The schedule that runs the top and the change at four
 cores, and the project's checks after the change, has had no whole release run; the third release run
 was stopped before the project's checks. No placed-cell trial had a sign-off run. Sign-off refuses
 ``--record`` together with ``--release``, so the records in ``runs/signoff.csv`` come from the development build folder.
