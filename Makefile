@@ -196,7 +196,7 @@ signoff/mud_top.sources.toml: $(BUILD)/mud_top/2_floorplan.odb scripts/bump_sour
 sources: signoff/mud_top.sources.toml
 
 # sign-off
-early: place
+early: place bench-sources
 	signoff run signoff/mud_cluster.toml --early $(BUILD)/mud_cluster/3_place.def
 	signoff run signoff/mud_top.toml --early $(BUILD)/mud_top/3_place.def
 
@@ -204,13 +204,13 @@ early: place
 # The top's run reads the cluster's report, so it starts only after the cluster's run has ended. Under make -j2
 # the top's layout runs beside the cluster's sign-off. Each level's exit status is kept, so that every part
 # runs even when an earlier one fails, and the target fails at the end if any did.
-SIGNOFF_CHECKS ?= analysis netlist-sims equiv drained-checks
+SIGNOFF_CHECKS ?= analysis netlist-sims equiv
 # Cores a run: the mutation check stops each bench run at 10 s of CPU, and the top's radio run (its
 # bench as the release run of 5e48b89 built it) took 8.4 s alone, at most 9.6 s with three or five copies
 # beside it, and up to 10.9 s with seven (2 of 8 over 10 s) or 13.8 s with thirteen (runs/release_1.2.rst).
 # The cluster's check passed in every run at six cores. The top's stopped the radio run's repeat at six
 # cores in the release run of 0a2a1d3 with nothing else on the machine, and passed every repeat in a whole
-# run of the same build at four, so the top and the change run at four.
+# run of the same build at four, so the top runs at four.
 SIGNOFF_JOBS     ?= 6
 SIGNOFF_JOBS_TOP ?= 4
 SIGNOFF_FLAGS  ?=
@@ -218,31 +218,25 @@ SIGNOFF_STATUS  = $(BUILD)/signoff_status
 $(SIGNOFF_STATUS)/mud_cluster: cluster-final cluster-views FORCE
 	@mkdir -p $(@D)
 	signoff run signoff/mud_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $@
-$(SIGNOFF_STATUS)/mud_top: top-final top-views $(SIGNOFF_STATUS)/mud_cluster FORCE
+$(SIGNOFF_STATUS)/mud_top: top-final top-views bench-sources $(SIGNOFF_STATUS)/mud_cluster FORCE
 	@mkdir -p $(@D)
 	signoff run signoff/mud_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS); echo $$? > $@
-# The change's run reads the base's final top and the cluster's report. It waits for the top's run to end,
-# and the project's checks wait for the change's, because the mutation check gives each bench run a fixed
+# The project's checks wait for the top's run, because the mutation check gives each bench run a fixed
 # CPU-time limit of 10 s, which the longest runs (8.4 to 8.6 s alone) pass only on a machine that is not
-# busy with other work: in the release runs of 5e48b89 and bd00df5 the change's check stopped a repeat
-# while the project's checks ran beside it (held to three of the 15 cores in the second).
-$(SIGNOFF_STATUS)/mud_top_drained: drained-final $(SIGNOFF_STATUS)/mud_cluster | $(SIGNOFF_STATUS)/mud_top
-	@mkdir -p $(@D)
-	signoff run signoff/mud_top_drained.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS); echo $$? > $@
-$(SIGNOFF_STATUS)/checks: $(SIGNOFF_STATUS)/mud_top drained-final FORCE | $(SIGNOFF_STATUS)/mud_top_drained
+# busy with other work: in the release runs of 5e48b89 and bd00df5 a repeat was stopped while the project's
+# checks ran beside a sign-off run.
+$(SIGNOFF_STATUS)/checks: $(SIGNOFF_STATUS)/mud_top FORCE
 	@mkdir -p $(@D)
 	$(MAKE) $(SIGNOFF_CHECKS); echo $$? > $@
 signoff-cluster: $(SIGNOFF_STATUS)/mud_cluster
 signoff-top:     $(SIGNOFF_STATUS)/mud_top
-signoff-drained: $(SIGNOFF_STATUS)/mud_top_drained
-signoff: $(SIGNOFF_STATUS)/mud_cluster $(SIGNOFF_STATUS)/mud_top $(SIGNOFF_STATUS)/mud_top_drained \
-		$(SIGNOFF_STATUS)/checks
+signoff: $(SIGNOFF_STATUS)/mud_cluster $(SIGNOFF_STATUS)/mud_top $(SIGNOFF_STATUS)/checks
 	status=0; \
-	for part in mud_cluster mud_top mud_top_drained checks; do \
+	for part in mud_cluster mud_top checks; do \
 		[ "$$(cat $(SIGNOFF_STATUS)/$$part)" = 0 ] || { echo "signoff: $$part did not pass"; status=1; }; \
 	done; \
 	exit $$status
-.PHONY: signoff-cluster signoff-top signoff-drained
+.PHONY: signoff-cluster signoff-top
 
 ci: final equiv check early
 

@@ -37,6 +37,7 @@
     "rtl/top/mud_out_buffer.sv",
     "rtl/top/mud_slot_list.sv",
     "rtl/top/mud_tap.sv",
+    "rtl/top/mud_tap_status.sv",
     "rtl/top/mud_top.sv",
     "rtl/top/mud_top_mbist.sv"
   ],

@@ -4,11 +4,10 @@ HANDOFF        ?= $(BUILD)/handoff
 HANDOFF_LEVELS  = mud_cluster mud_top
 
 # the build folder and sign-off report of each level's hand-off
-# The top is handed off as the STATUS.DRAINED change has made it.
 HANDOFF_FROM_mud_cluster = $(BUILD)/mud_cluster
-HANDOFF_FROM_mud_top     = $(BUILD)/mud_top_drained
+HANDOFF_FROM_mud_top     = $(BUILD)/mud_top
 HANDOFF_REPORT_mud_cluster = $(BUILD)/signoff/mud_cluster/report.json
-HANDOFF_REPORT_mud_top     = $(BUILD)/signoff/mud_top-drained/report.json
+HANDOFF_REPORT_mud_top     = $(BUILD)/signoff/mud_top/report.json
 
 # files of a level's folder, each as NAME=SOURCE
 handoff_files = \
@@ -55,4 +54,4 @@ endef
 $(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(l))))
 
 .PHONY: handoff
-handoff: final views drained-views $(foreach l,$(HANDOFF_LEVELS),$(HANDOFF)/$(l)/MANIFEST.json)
+handoff: final views $(foreach l,$(HANDOFF_LEVELS),$(HANDOFF)/$(l)/MANIFEST.json)

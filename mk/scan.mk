@@ -8,7 +8,7 @@ SCAN_SHARE_LIBS  = $(foreach v,RVT LVT SLVT,$(KIT_LIB)/asap7sc7p5t_SEQ_$(v)_SS_n
 
 # A changed copy of the top names its own reason lines (SCAN_SHARE_ROWS) and leaves the base's out.
 SCAN_SHARE_ROWS   ?= mud_top
-SCAN_SHARE_IGNORE ?= mud_top_drained
+SCAN_SHARE_IGNORE ?=
 SCAN_SHARE_TOP    ?= $(BUILD)/mud_top/6_final.v
 scan-share:
 	@mkdir -p $(SCAN_SHARE_DIR)

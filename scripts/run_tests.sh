@@ -39,14 +39,6 @@ step flow 8 - yes "make final THREADS=8"
 
 step route_gate 1 flow no "python3 scripts/check_route.py build signoff/pending"
 
-# The STATUS.DRAINED change: its metal-only stage on the base's top, with the route gate, its equivalence
-# with the patched RTL, and the patched bench
-step drained_flow 4 flow yes "make drained-final THREADS=8"
-step drained_route_gate 1 drained_flow no "python3 scripts/check_route.py build signoff/pending mud_top_drained"
-step drained_equivalence 4 drained_flow yes "make equiv-drained-final THREADS=8 EQUIV_THREADS=4"
-# Making the patched sources touches no stage stamp, so it may run beside the flow's make.
-step drained_bench 2 - no "make drained-sources && signoff run signoff/mud_top_drained.toml -j 4 --only lock,design,bench --out build/ci/signoff_drained_bench"
-
 # Equivalence of each level's synthesized and final netlists with the RTL
 step equivalence 4 flow yes "make equiv THREADS=8 EQUIV_THREADS=4"
 
@@ -74,6 +66,11 @@ step bench_repeat 1 bench_top no "python3 scripts/bench_repeat.py build/ci/signo
 # Model and cases
 step model_cases 1 - no "python3 -m model.detector tests/cases/*"
 step model_lanes 1 - no "python3 -m model.detector --lanes 8 tests/cases/*"
+
+# The top's sign-off reads the copy of the bench that carries the project's own tests. It is made once here,
+# before any step reads it.
+echo "test: make bench-sources"
+make bench-sources > build/ci/bench_sources.log 2>&1 || { echo "test: make bench-sources failed"; tail -20 build/ci/bench_sources.log; exit 1; }
 
 # keep the steps that TEST_STEPS names
 if [ -n "$TEST_STEPS" ]; then

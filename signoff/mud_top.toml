@@ -1,7 +1,8 @@
 # Top level sign-off
 
 include = ["signoff/mud_top.limits.toml", "signoff/mud_top.sources.toml"]
-design = "design.json"
+# The design names the copy of the bench that make bench-sources patches with the project's own tests.
+design = "build/bench/design.json"
 
 # The bench on four netlists of 96,000 cells runs past the default time-outs.
 patience = 3
@@ -88,18 +89,18 @@ scheme = "qualified"
 from = ["u_apb_regs.reg_rdata", "u_apb_regs.reg_error"]
 reason = "held in clk_core from the access until the request drops, and taken on pclk only with the synchronized acknowledge"
 
-# MBIST control between tck and clk_core
+# MBIST control and status between tck and clk_core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.mbist_request", "u_tap.mbist_select", "u_mbist.u_tap_sync.second[0]", "u_mbist.status_pending", "u_mbist.status_busy", "u_mbist.status_done"]
+from = ["u_tap.mbist_request", "u_tap.mbist_select", "u_tap.status_request", "u_mbist.u_tap_sync.second[0]", "u_mbist.u_tap_status.status_acknowledge"]
 gated_by = ["u_tap.state"]
-reason = "TAP request and select levels into clk_core, and the acknowledge and status levels back to tck, each bit through mud_sync2; the status bits change one at a time, tens of cycles apart. The tck side's synchronizer is cleared in Test-Logic-Reset, so the TAP state gates it"
+reason = "TAP request, select and status request levels into clk_core, and the acknowledges of the request and of the status poll back to tck, each bit through mud_sync2. The tck side's synchronizer is cleared in Test-Logic-Reset, so the TAP state gates it"
 
-# The fail flags are stable once the run is done.
+# The status word is loaded with its acknowledge and held until the next request.
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.status_fail", "u_mbist.status_fail_mem"]
-reason = "captured into the TAP's MBIST_STATUS register only while the synchronized done level is high, after which they hold until the next start"
+from = ["u_mbist.u_tap_status.word"]
+reason = "loaded in clk_core only on the edge that raises the status acknowledge, two to three cycles after the tck edge that raised the request, and held until the next request; taken on tck only while the synchronized acknowledge is high, so every bit is stable when taken"
 
 # scan data to the clusters' chains
 [[crossing]]

@@ -287,7 +287,7 @@ module mud_antenna_dist (
       chn_last_err <= 1'b0;
       chn_index_err <= 1'b0;
       if (chn_in_valid) begin
-        chn_last_err <= chn_in_last && (chn_in_position != 8'd128);
+        chn_last_err <= chn_in_last != (chn_in_position == 8'd128);
         if (chn_in_header) begin
           chn_valid <= 4'b1111;
           chn_header <= 1'b1;
@@ -348,6 +348,9 @@ module mud_antenna_dist (
     end
   end
 
-  assign channel_idle = (chn_port_position == 8'd0) && !chn_in_valid && !header_valid;
+  // Count a slot whose first bundles have arrived and whose later ones have
+  // not as busy, because one-symbol slots free each bundle's physical slot
+  // as soon as its own output has left.
+  assign channel_idle = (chn_port_position == 8'd0) && (chn_port_base == 12'd0) && !chn_in_valid && !header_valid;
 
 endmodule

@@ -10,12 +10,10 @@ module mud_tap #(
   output logic       tdo,
   output logic       mbist_request,
   output logic       mbist_select,
-  input  logic       mbist_acknowledge,
-  input  logic       status_pending,
-  input  logic       status_busy,
-  input  logic       status_done,
-  input  logic       status_fail,
-  input  logic [6:0] status_fail_mem
+  input  logic        mbist_acknowledge,
+  output logic        status_request,
+  input  logic        status_acknowledge,
+  input  logic [10:0] status
 );
 
   typedef enum logic [3:0] {
@@ -49,9 +47,11 @@ module mud_tap #(
   logic [31:0] dr_capture;
   logic        logic_reset_n;
   logic        acknowledge_q;
-  logic        pending_q;
-  logic        busy_q;
-  logic        done_q;
+  logic        status_acknowledge_q;
+  logic        start_seen;
+  logic        status_fresh;
+  logic        status_stale;
+  logic [10:0] status_q;
   logic [3:0]  next_instruction;
   logic        mbist_next;
 
@@ -103,21 +103,52 @@ module mud_tap #(
     end
   end
 
-  // Synchronize the MBIST acknowledge and status levels
+  // Synchronize the MBIST acknowledge and the status acknowledge
   mud_sync2 #(
-    .WIDTH (4)
+    .WIDTH (2)
   ) u_status_sync (
     .clk   (tck),
     .rst_n (logic_reset_n),
-    .d     ({mbist_acknowledge, status_pending, status_busy, status_done}),
-    .q     ({acknowledge_q, pending_q, busy_q, done_q})
+    .d     ({mbist_acknowledge, status_acknowledge}),
+    .q     ({acknowledge_q, status_acknowledge_q})
   );
 
-  // Select the data register to capture; the failure fields are stable while DONE is high
+  assign start_seen = mbist_request && acknowledge_q;
+
+  // Poll the core's MBIST status as one word. The core loads the word only
+  // within a few cycles of a rising request and keeps it until the next, so
+  // the word is stable whenever it is taken here.
+  // A started run stays shown as a waiting request until a poll that began
+  // after the core's acknowledge has returned, so that the copy never shows
+  // the last run's result as the new one's.
+  always_ff @(posedge tck) begin
+    if (!logic_reset_n) begin
+      status_request <= 1'b0;
+      status_q <= 11'd0;
+      status_fresh <= 1'b0;
+      status_stale <= 1'b0;
+    end else begin
+      if (status_request && status_acknowledge_q) begin
+        status_request <= 1'b0;
+        status_q <= status;
+        if (status_fresh)
+          status_stale <= 1'b0;
+      end else if (!status_request && !status_acknowledge_q) begin
+        status_request <= 1'b1;
+        status_fresh <= status_stale;
+      end
+      if (start_seen) begin
+        status_stale <= 1'b1;
+        status_fresh <= !status_request && !status_acknowledge_q;
+      end
+    end
+  end
+
+  // Select the data register to capture; the failure fields show only with DONE
   always_comb begin
     case (instruction)
       INSTR_IDCODE:       dr_capture = IDCODE;
-      INSTR_MBIST_STATUS: dr_capture = {20'd0, mbist_request, done_q ? status_fail_mem : 7'd0, done_q && status_fail, done_q, busy_q, pending_q};
+      INSTR_MBIST_STATUS: dr_capture = {20'd0, mbist_request || status_stale, status_q[2] ? status_q[10:4] : 7'd0, status_q[2] && status_q[3], status_q[2:0]};
       default:            dr_capture = 32'd0;
     endcase
   end
@@ -151,7 +182,7 @@ module mud_tap #(
         mbist_request <= 1'b0;
       else if (state == UPDATE_DR && instruction == INSTR_MBIST_CTRL && dr_shift[0] && !mbist_request && !acknowledge_q)
         mbist_request <= 1'b1;
-      else if (mbist_request && acknowledge_q)
+      else if (start_seen)
         mbist_request <= 1'b0;
     end
   end

@@ -74,8 +74,9 @@ module mud_top (
     .released    (apb_released)
   );
 
-  // Give the top and every cluster the same number of stages, so that all
-  // leave reset in the same cycle.
+  // Give the top and every cluster the same number of stages here. Each
+  // cluster registers its rst_n once more, so the clusters leave reset one
+  // cycle after the top.
   always_ff @(posedge clk) begin
     top_reset_stage <= {top_reset_stage[RESET_STAGES-2:0], core_reset_n};
     for (int c = 0; c < 4; c++) begin
@@ -334,6 +335,7 @@ module mud_top (
   logic [6:0]  mbist_fail_mem;
   logic [15:0] slot_count;
   logic [6:0]  free_count;
+  logic        det_idle;
   logic        reg_access;
   logic        reg_write;
   logic [11:0] reg_addr;
@@ -391,7 +393,8 @@ module mud_top (
     .mbist_fail       (mbist_fail),
     .mbist_fail_mem   (mbist_fail_mem),
     .slot_count       (slot_count),
-    .free_slots       (free_count)
+    .free_slots       (free_count),
+    .det_idle         (det_idle)
   );
 
   // Test access and memory test
@@ -399,8 +402,10 @@ module mud_top (
   logic         tap_request;
   logic         tap_select;
   logic         tap_acknowledge;
+  logic         tap_status_request;
+  logic         tap_status_acknowledge;
+  logic [10:0]  tap_status;
   logic         mbist_hold;
-  logic         det_idle;
   logic         cluster_bist_start;
   logic         cluster_bist_abort;
   logic         gain_bist_en;
@@ -417,53 +422,54 @@ module mud_top (
   logic [383:0] out_rdata;
 
   mud_tap u_tap (
-    .tck               (tck),
-    .trst_n            (trst_n),
-    .tms               (tms),
-    .tdi               (tdi),
-    .tdo               (tdo),
-    .mbist_request     (tap_request),
-    .mbist_select      (tap_select),
-    .mbist_acknowledge (tap_acknowledge),
-    .status_pending    (mbist_pending),
-    .status_busy       (mbist_busy),
-    .status_done       (mbist_done),
-    .status_fail       (mbist_fail),
-    .status_fail_mem   (mbist_fail_mem)
+    .tck                (tck),
+    .trst_n             (trst_n),
+    .tms                (tms),
+    .tdi                (tdi),
+    .tdo                (tdo),
+    .mbist_request      (tap_request),
+    .mbist_select       (tap_select),
+    .mbist_acknowledge  (tap_acknowledge),
+    .status_request     (tap_status_request),
+    .status_acknowledge (tap_status_acknowledge),
+    .status             (tap_status)
   );
 
   mud_top_mbist u_mbist (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .apb_start        (mbist_start),
-    .tap_request      (tap_request),
-    .tap_select       (tap_select),
-    .tap_acknowledge  (tap_acknowledge),
-    .det_idle         (det_idle),
-    .mbist_hold       (mbist_hold),
-    .status_pending   (mbist_pending),
-    .status_busy      (mbist_busy),
-    .status_done      (mbist_done),
-    .status_fail      (mbist_fail),
-    .status_fail_mem  (mbist_fail_mem),
-    .obuf_bist_en     (out_bist_en),
-    .obuf_ce          (out_bist_ce),
-    .obuf_we          (out_bist_we),
-    .obuf_addr        (out_bist_addr),
-    .obuf_wdata       (out_bist_wdata),
-    .obuf_rdata       (out_rdata),
-    .gain_bist_en     (gain_bist_en),
-    .gain_ce          (gain_bist_ce),
-    .gain_we          (gain_bist_we),
-    .gain_addr        (gain_bist_addr),
-    .gain_wdata       (gain_bist_wdata),
-    .gain_rdata       (gain_rdata),
-    .cluster_start    (cluster_bist_start),
-    .cluster_abort    (cluster_bist_abort),
-    .cluster_busy     (bist_busy),
-    .cluster_done     (bist_done),
-    .cluster_fail     (bist_fail),
-    .cluster_fail_mem (bist_fail_mem)
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .apb_start              (mbist_start),
+    .tap_request            (tap_request),
+    .tap_select             (tap_select),
+    .tap_acknowledge        (tap_acknowledge),
+    .tap_status_request     (tap_status_request),
+    .tap_status_acknowledge (tap_status_acknowledge),
+    .tap_status             (tap_status),
+    .det_idle               (det_idle),
+    .mbist_hold             (mbist_hold),
+    .status_pending         (mbist_pending),
+    .status_busy            (mbist_busy),
+    .status_done            (mbist_done),
+    .status_fail            (mbist_fail),
+    .status_fail_mem        (mbist_fail_mem),
+    .obuf_bist_en           (out_bist_en),
+    .obuf_ce                (out_bist_ce),
+    .obuf_we                (out_bist_we),
+    .obuf_addr              (out_bist_addr),
+    .obuf_wdata             (out_bist_wdata),
+    .obuf_rdata             (out_rdata),
+    .gain_bist_en           (gain_bist_en),
+    .gain_ce                (gain_bist_ce),
+    .gain_we                (gain_bist_we),
+    .gain_addr              (gain_bist_addr),
+    .gain_wdata             (gain_bist_wdata),
+    .gain_rdata             (gain_rdata),
+    .cluster_start          (cluster_bist_start),
+    .cluster_abort          (cluster_bist_abort),
+    .cluster_busy           (bist_busy),
+    .cluster_done           (bist_done),
+    .cluster_fail           (bist_fail),
+    .cluster_fail_mem       (bist_fail_mem)
   );
 
   assign bist_start = {4{cluster_bist_start}};

@@ -10,6 +10,9 @@ module mud_top_mbist #(
   input  logic            tap_request,
   input  logic            tap_select,
   output logic            tap_acknowledge,
+  input  logic            tap_status_request,
+  output logic            tap_status_acknowledge,
+  output logic [10:0]     tap_status,
   input  logic            det_idle,
   output logic            mbist_hold,
   output logic            status_pending,
@@ -332,5 +335,14 @@ module mud_top_mbist #(
       status_fail_mem <= any_fail ? result_mem : 7'd0;
     end
   end
+
+  // Answer the TAP's status polls
+  mud_tap_status u_tap_status (
+    .clk                (clk),
+    .status_request     (tap_status_request),
+    .status_acknowledge (tap_status_acknowledge),
+    .status             ({status_fail_mem, status_fail, status_done, status_busy, status_pending}),
+    .word               (tap_status)
+  );
 
 endmodule
