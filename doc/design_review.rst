@@ -20,7 +20,10 @@ specification lists them, given only the requirements and that plan. P1 and
 P2 come from a review of release 1.1, Q1 to Q4 from a review of the plan of
 release 1.2, and D1 to D5 from a review of the plan of the ``STATUS.DRAINED``
 change (the bit, its set condition, the patch and the metal-only scheme),
-given only the requirements and that plan.
+given only the requirements and that plan. M1 to M4 come from a review, given
+only the requirements and the plan, of the change that took ``DRAINED`` into
+the RTL of the top, counted a begun slot as busy, flagged a missing channel
+``tlast`` and carried the MBIST status to ``tck`` as one word.
 
 A covering test named as a bench run is a run of the top-level testbench,
 given by its ``+test`` and ``+case`` arguments as *Verification* lists them. A
@@ -551,7 +554,7 @@ and *Closure*).
      - serious
      - The change is ``STATUS.DRAINED``, set when the detector becomes idle,
        which serves the reconfiguration sequence of the integration notes.
-     - Bench run ``drained`` on ``ahead`` in the change's bench.
+     - Bench run ``drained`` on ``ahead`` of the project's own runs.
    * - D1
      - ``DRAINED`` marks the change to idle. A clearing write that lands after
        the drain leaves the bit at zero while the detector stays idle, so
@@ -598,4 +601,42 @@ and *Closure*).
        flush reads each chain's length and polarity from the change's
        netlist.
      - ``make drained-netlist-sims`` (scan flush and scan share).
-
+   * - M1
+     - The TAP's copy of the status follows the core by a count of ``tck``
+       edges. After a wait with ``tck`` stopped, a scan that captures at the
+       third edge shows ``BUSY`` although the run has ended. After a start
+       over the TAP, a two-bit instruction scan can capture the last run's
+       ``DONE``, ``FAIL`` and memory with bit 11 clear, which reads as the new
+       run passed.
+     - serious
+     - Bit 11 stays set after a start until a poll that began after the
+       core's acknowledge has returned. *Test access*, section TAP, gives
+       the latency in ``tck`` cycles and asks for 10 cycles in Run-Test/Idle
+       after a wait with ``tck`` stopped.
+     - Bench run ``mbist`` (a TAP start, then the status read). The stopped
+       ``tck`` is not simulated.
+   * - M2
+     - In the plan as reviewed, ``rst_core_n`` reset the core side of the
+       status poll. A short reset in mid-poll sets the poll into a rhythm in
+       which the TAP acts on stale acknowledges, and if ``clk_core`` then
+       stops just after a load the TAP can take a mixed word.
+     - minor
+     - Nothing in the core side of the poll is reset. The acknowledge is the
+       synchronized request registered once more, so the polls go on through
+       a core reset and return the reset state.
+     - ``make status-crossing``, with ``rst_core_n`` at any time, and bench
+       runs ``mbist`` and ``tap_status_reset``.
+   * - M3
+     - At power-up with ``clk_core`` stopped, the TAP can take a word that
+       the core never loaded.
+     - minor
+     - *Test access* gives the copy as unknown until ``clk_core`` has run
+       while the TAP was in Test-Logic-Reset, which the resets already ask.
+     - None beyond the documented order, which the four-state netlist run
+       applies.
+   * - M4
+     - A channel sender that has lost the framing leaves the detector in a
+       begun slot, so ``DRAINED``, ``SLOT_CFG`` and a pending MBIST wait.
+     - minor
+     - *Margarite-MUD interface*, section Channel estimates, says so.
+     - None.

@@ -268,7 +268,7 @@ configuration after every ``rst_core_n``. ``irq`` is a level, registered on
    * - ``0x008``
      - ``SLOT_CFG``
      - subcarriers per symbol and symbols per slot, written only while
-       ``DET_EN`` is zero and every bundle slot is free
+       ``DET_EN`` is zero and the detector is idle
    * - ``0x00C``, ``0x010``
      - ``RHO``, ``GAMMA``
      - ADMM penalty and step, taken at each accepted channel header
@@ -333,12 +333,12 @@ it only when you can stop the carrier.
 Changing the slot format
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``SLOT_CFG`` takes a write only while ``CTRL.DET_EN`` is zero and every
-physical slot is free, so you change the carrier's slot format between two
-slots, with the detector drained. Release 1.2 adds ``STATUS.DRAINED`` for this
-by a metal-only change. The bit is set in the cycle in which the detector
-becomes idle after traffic, and it raises ``irq`` when ``IRQ_EN.DRAINED`` is
-set. The sequence is:
+``SLOT_CFG`` takes a write only while ``CTRL.DET_EN`` is zero and the
+detector is idle, with every physical slot free and no slot begun and not
+finished, so you change the carrier's slot format between two slots, with the
+detector drained. ``STATUS.DRAINED`` serves this. The bit is set in the cycle
+in which the detector becomes idle after traffic, and it raises ``irq`` when
+``IRQ_EN.DRAINED`` is set. The sequence is:
 
 #. While the last slot of the old format is still being detected, write one
    to ``STATUS.DRAINED``, because an earlier drain may have left it set.
@@ -348,8 +348,8 @@ set. The sequence is:
    ``DRAINED`` reads one. ``DRAINED`` marks the change to idle, not the idle
    state, so a clear that lands after the drain leaves it at zero for good.
    If you cannot be sure that the clear came first, read ``FREE_SLOTS``
-   after the senders have stopped: 64 means that the slots are free already,
-   which is all that ``SLOT_CFG`` asks, and you need not wait.
+   after the senders have stopped at the end of the slot. 64 then means that
+   the detector has drained already, and you need not wait.
 #. Clear ``CTRL.DET_EN``, then write ``SLOT_CFG``, ``RHO`` and ``GAMMA``.
 #. Set ``CTRL.DET_EN``, write one to ``STATUS.DRAINED`` to clear it, and
    start both senders with the first slot of the new format.
@@ -388,9 +388,10 @@ March C- runs on all 79 SRAMs at once (18 in each cluster, 7 at the top), in
 about 5,150 ``clk_core`` cycles (3.7 us). You request it by writing one to
 ``MBIST_CTRL`` over APB or through the TAP's ``MBIST_CTRL`` instruction, and
 read the result in ``MBIST_STATUS`` or through the TAP's ``MBIST_STATUS``
-instruction. The request waits until detection is idle (every bundle slot
-free and the output buffer empty), and the run then holds both input streams
-off and overwrites every memory. Stop the carrier first. ``MBIST_STATUS`` gives
+instruction. The request waits until detection is idle (no slot begun and
+not finished, every bundle slot free and the output buffer empty), and the
+run then holds both input streams off and overwrites every memory. Stop the
+carrier first. ``MBIST_STATUS`` gives
 ``DONE``, ``FAIL`` and the first failing memory (0 to 78: ``18c`` to ``18c+17``
 for cluster ``c``, 72 to 78 at the top), and ``STATUS.MBIST_DONE`` and
 ``STATUS.MBIST_FAIL`` can raise ``irq``. A run started from the TAP is aborted
@@ -479,16 +480,12 @@ These are known and stay open. Each is stated where the project documents it.
   layout trials (*Runs*, section Release 1.2, Placed-cell trials), a lower
   price of area against period reaches 119,991 cells but takes the input
   ports' setup from +6.0 to +3.7 ps; the base is kept.
-* Unused spare flip-flops (104 a cluster, 193 at the top after the
-  ``STATUS.DRAINED`` change) are off the scan chains by design. They are
-  clocked, with D, SI and SE tied low.
+* Unused spare flip-flops (104 a cluster, 196 at the top) are off the scan
+  chains by design. They are clocked, with D, SI and SE tied low.
 * ``STATUS.DRAINED`` marks the change to idle. A clearing write that lands
   after the drain leaves it at zero, so follow the sequence under *Changing
   the slot format*. No bench run starts that sequence with the detector
   already idle.
-* The metal-only change's patch names taps of one base layout by instance
-  name. A base rebuilt from other inputs needs its taps found again with
-  ``eco/drained/find_taps.py``.
 * ``tdo`` is launched on the rising edge of ``tck`` (see TDO timing). The
   netlist simulations run without delays, so they show the edge but not the
   time, which rests on sign-off timing.
@@ -509,13 +506,13 @@ These are known and stay open. Each is stated where the project documents it.
   load (28, 27 and 28 of 30 over all modules in three runs on the same RTL
   and bench). The test command failed its mutation step once for a reason that
   its output did not keep, and passed when repeated. In the first release
-  run of 1.2 the check stopped with an error at the top and on the change,
-  in the second on the change, and in the third at the top with nothing
-  else running, each on the repeat of an unmutated run, so 1.2 is not
+  run of 1.2 the check stopped with an error at the top and on that
+  release's metal-only ``STATUS.DRAINED`` layout, in the second on that
+  layout, and in the third at the top with nothing else running, each on the repeat of an unmutated run, so 1.2 is not
   signed off (*Runs*, section Release 1.2). The item stands open as a tool row in the pending list, with
   a script that repeats every bench run alone as its stand-in. The locked bench and the RTL cannot change, so the make targets (six cores
-  for the cluster's sign-off run and four for the top's and the change's, the
-  project's checks after the last one) and the test
+  for the cluster's sign-off run and four for the top's, the project's
+  checks after the last one) and the test
   command keep the check off a busy machine. The runs together take
   about 50 s, above the 40 s that the check's guidance gives.
 * The bench's ``resets`` run passes with case ``slots``, the case of the

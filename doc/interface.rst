@@ -75,7 +75,10 @@ ascending order within an OFDM symbol, symbols in ascending order within a slot,
 and slots one after another with no gap or header. The detector counts beats,
 subcarriers and symbols itself from the slot configuration (``SLOT_CFG``).
 A ``tlast`` on any other beat, or a missing ``tlast`` on beat 7, sets
-``STATUS.SMP_LAST_ERR``. The beat is still used in the position that the
+``STATUS.SMP_LAST_ERR`` when the beat passes from the detector's four-beat
+input buffer to the clusters. That can be long after the beat was accepted,
+while the clusters wait for a bundle's inverse, and is always before that
+subcarrier's output beats. The beat is still used in the position that the
 detector's own count gives it.
 
 Channel estimates
@@ -134,7 +137,11 @@ imaginary part in ``32j+31:32j+16``, both 16-bit two's complement. A coefficient
 ``H`` stands for a channel gain of ``H / 256`` sample LSBs per unit of the
 transmitted symbol. A ``tlast`` on any beat other than beat 128, or a missing
 ``tlast`` on beat 128, sets ``STATUS.CHN_LAST_ERR``. The beat is still used in
-the position that the detector's own count gives it.
+the position that the detector's own count gives it. Because the detector
+frames the stream by its own count of beats and bundles, a sender that has
+lost the framing leaves the detector in a begun slot, so ``DRAINED`` stays
+clear, ``SLOT_CFG`` is refused and an MBIST request stays pending until the
+count reaches the end of a slot or ``rst_core_n`` is applied.
 
 Detected symbols
 ----------------
@@ -229,7 +236,9 @@ APB
      - 1
      - out
      - Access complete. Every access takes the ``clk_core`` handshake and
-       completes in 5 to 9 ``pclk`` cycles while the core is out of reset.
+       completes in 5 to 9 ``pclk`` cycles while the core is out of reset,
+       counted from the setup phase to the cycle in which ``pready`` is high,
+       both included.
    * - ``pslverr``
      - 1
      - out
@@ -237,7 +246,9 @@ APB
    * - ``irq``
      - 1
      - out
-     - Level interrupt, registered on ``pclk``.
+     - Level interrupt, registered on ``pclk``. It is unknown until
+       ``presetn`` and ``rst_core_n`` have both been applied with their
+       clocks running, so mask it until then.
 
 Hold-offs
 ---------
@@ -287,7 +298,7 @@ Where requests meet
        same cycle
      - The bit stays set.
    * - APB write of one to ``STATUS.DRAINED``, and the detector becoming
-       idle in the same cycle (release 1.2)
+       idle in the same cycle
      - ``DRAINED`` stays set, as the other bits do.
    * - APB write of ``RHO`` or ``GAMMA``, and a channel header accepted while
        the write crosses into ``clk_core``
@@ -295,12 +306,15 @@ Where requests meet
        value for its inverse, ``s_b``, solves and dual updates. Later
        headers take the new value.
    * - APB write of ``SLOT_CFG``, and traffic
-     - The write is refused with ``pslverr`` while ``DET_EN`` is one or any
-       physical slot is in use.
+     - The write is refused with ``pslverr`` and has no effect while
+       ``DET_EN`` is one, while any physical slot is in use, or while a slot
+       has begun and not finished (its first bundles have arrived and its
+       later ones have not).
    * - MBIST request, and traffic
      - Every slot whose channel has begun to arrive is finished. The next
-       slot's first header is refused, and MBIST starts only when all 64
-       physical slots are free and the output buffer is empty. Both input
+       slot's first header is refused, and MBIST starts only when the
+       detector is idle, with no slot begun and not finished, all 64
+       physical slots free and the output buffer empty. Both input
        streams are held off while it runs. Detection then resumes with the
        held beats, and no accepted data is lost.
    * - MBIST requested from the TAP, and a TAP reset or an instruction change
@@ -355,9 +369,10 @@ as zero.
      - RW
      - ``0x000E0798``
      - 11:0 ``SUBCARRIERS`` per symbol, a multiple of 24 from 24 to 3072;
-       19:16 ``SYMBOLS`` per slot, 1 to 14. A write while ``DET_EN`` is one or
-       ``FREE_SLOTS`` is below 64, or with a value out of range, gets
-       ``pslverr`` and no effect.
+       19:16 ``SYMBOLS`` per slot, 1 to 14. A write while ``DET_EN`` is one,
+       while ``FREE_SLOTS`` is below 64 or a slot has begun and not
+       finished, or with a value out of range, gets ``pslverr`` and no
+       effect.
    * - ``0x00C``
      - ``RHO``
      - RW
@@ -374,14 +389,14 @@ as zero.
      - RW1C
      - 0
      - 0 ``SMP_LAST_ERR``, 1 ``CHN_LAST_ERR``, 2 ``CHN_INDEX_ERR``,
-       3 ``MBIST_DONE``, 4 ``MBIST_FAIL``, 5 ``DRAINED`` (release 1.2).
+       3 ``MBIST_DONE``, 4 ``MBIST_FAIL``, 5 ``DRAINED``.
        Writing one clears a bit. A bit that hardware sets in the cycle of a
        clearing write stays set.
    * - ``0x018``
      - ``IRQ_EN``
      - RW
      - 0
-     - 5:0, one enable per ``STATUS`` bit (bit 5 from release 1.2). ``irq``
+     - 5:0, one enable per ``STATUS`` bit. ``irq``
        is high while any enabled ``STATUS`` bit is set.
    * - ``0x01C``
      - ``MBIST_CTRL``
@@ -406,13 +421,13 @@ as zero.
      - 64
      - 6:0 free physical bundle slots.
 
-Release 1.2 adds ``STATUS.DRAINED`` and its enable, ``IRQ_EN`` bit 5, by a
-metal-only change. In release 1.1 bit 5 of both registers reads zero.
 ``DRAINED`` is set in the cycle in which the detector becomes idle, which is
-when every physical slot is free and nothing is held in the channel path, the
-issue control, the gain unit or the output buffer. This is the condition that
-lets MBIST start. Samples that wait for the next slot's channel do not keep
-the detector busy. The idle state from reset sets nothing. With
+when every physical slot is free, the channel stream is at the first header
+of a slot (so no slot has begun and not finished), and nothing is held in the
+channel path, the issue control, the gain unit or the output buffer. This is
+the condition that lets MBIST start and, with ``DET_EN`` zero, lets
+``SLOT_CFG`` take a write. Samples that wait for the next slot's channel do
+not keep the detector busy. The idle state from reset sets nothing. With
 ``IRQ_EN.DRAINED`` set, ``irq`` rises within 10 ``pclk`` cycles of the drain's
 last output beat.
 

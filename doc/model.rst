@@ -540,9 +540,6 @@ format documents leave open.
 
    * - Point
      - Model
-   * - A channel bundle without ``tlast`` on beat 128
-     - No status bit is set, because only a ``tlast`` on another beat is
-       named as an error.
    * - ``SLOT_CFG`` changed between slots (with ``DET_EN`` cleared and set)
      - The value in force at a slot's first channel header applies to that
        slot's channel and samples.

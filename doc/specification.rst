@@ -136,11 +136,11 @@ Units
      - Configuration, status and interrupt in ``clk_core``, behind a
        request-acknowledge bridge from ``pclk``.
    * - top MBIST
-     - March C- on the seven top memories, and start, abort and status of the
-       four cluster engines.
+     - March C- on the seven top memories, start, abort and status of the
+       four cluster engines, and the answer to the TAP's status polls.
    * - TAP
      - IEEE 1149.1 controller with BYPASS, IDCODE and the MBIST data
-       registers.
+       registers, and a copy of the MBIST status that it polls.
 
 The behaviour of the top units in detail is given in *Top-level units*, and
 MBIST, the TAP, the APB bridge and the resets of ``pclk`` and ``tck`` in
@@ -365,18 +365,22 @@ bundle whose header came before it. A header accepted while the write crosses
 from ``pclk`` to ``clk_core`` takes either the old or the new value, and the
 whole bundle uses that one value.
 
-``SLOT_CFG`` can change only while ``DET_EN`` is zero and every physical
-slot is free, so no slot is ever framed by two values. A write at any other
-time gets ``pslverr`` and has no effect.
+``SLOT_CFG`` can change only while ``DET_EN`` is zero and the detector is
+idle (``det_idle``), which is when every physical slot is free and no slot has
+begun and not finished, so no slot is ever framed by two values. Free slots
+alone are not enough, because with one-symbol slots a bundle's physical slot
+is freed as soon as its own output has left, and all 64 can be free while the
+slot's later bundles have not arrived. A write at any other time gets
+``pslverr`` and has no effect.
 
-Release 1.2 adds ``STATUS.DRAINED`` by a metal-only change, so that firmware
-can wait on ``irq`` for the detector to drain before it changes ``SLOT_CFG``.
-The register block keeps the previous cycle's value of ``det_idle``, the idle
-condition that lets MBIST start (see `Memory test`_), and sets ``DRAINED`` in
-the cycle in which ``det_idle`` rises. The kept value resets to one, because
-the detector is idle from reset on, so reset sets nothing. As for the other
-``STATUS`` bits, a set in the cycle of a clearing write wins, and ``IRQ_EN``
-bit 5 enables the bit on ``irq``.
+``STATUS.DRAINED`` lets firmware wait on ``irq`` for the detector to drain
+before it changes ``SLOT_CFG``. The register block keeps the previous cycle's
+value of ``det_idle``, the same condition that lets MBIST start (see
+`Memory test`_), and sets ``DRAINED`` in the cycle in which ``det_idle``
+rises. The kept value resets to one, because the detector is idle from reset
+on, so reset sets nothing. As for the other ``STATUS`` bits, a set in the
+cycle of a clearing write wins, and ``IRQ_EN`` bit 5 enables the bit on
+``irq``.
 
 With 41 bundles a slot, 23 bundles of the next slot can be loaded and
 inverted while the current slot is detected. A physical slot is freed only
@@ -448,11 +452,16 @@ with the ports they serve.
 Every crossing uses one of three schemes, each behind a wrapper:
 
 * a two-flop synchronizer for a single level (``mud_sync2``),
-* a request-acknowledge handshake with four phases for APB accesses and MBIST
-  commands, in which the data is stable before its request or acknowledge is
-  synchronized,
+* a request-acknowledge handshake with four phases for APB accesses, MBIST
+  commands and the MBIST status, in which the data is stable before its
+  request or acknowledge is synchronized,
 * status that is stable before the level that qualifies it is synchronized
-  (MBIST status, ``STATUS`` to ``irq``).
+  (``STATUS`` to ``irq``).
+
+``tck`` starts each transfer of the MBIST status. The core loads the whole
+status word (``PENDING``, ``BUSY``, ``DONE``, ``FAIL`` and the memory number)
+in the edge that raises its acknowledge and holds it until the next request,
+so the TAP never takes a mix of two states.
 
 Clock gates are wrapped ICGs (``mud_clock_gate``) whose test enable is
 ``scan_en``. A clock gate must be enabled while its domain is in reset, so that
@@ -725,7 +734,10 @@ controller is in Test-Logic-Reset.
 
 After the synchronizer's two further flip-flops the ``clk_core`` reset passes
 through two register stages to the top's logic and two to each cluster (port
-``rst_n``), so the top and the four clusters leave reset in the same cycle.
+``rst_n``). Each cluster registers ``rst_n`` once more before its flip-flops,
+so the clusters leave reset one cycle after the top. The cluster's input
+registers add the same stage to everything that the top sends, so the
+clusters miss nothing in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -758,9 +770,10 @@ after reset.
 Reset of ``clk_core`` alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-After ``rst_core_n`` is asserted, every ``clk_core`` flip-flop is reset on
-the fifth edge (see below). Both stream readies and ``m_axis_sym_tvalid`` are
-gated with the synchronizer's output and are low after the second edge. A beat
+After ``rst_core_n`` is asserted, every ``clk_core`` flip-flop of the top is
+reset on the fifth edge and every one in the clusters on the sixth (see
+below). Both stream readies and ``m_axis_sym_tvalid`` are gated with the
+synchronizer's output and are low after the second edge. A beat
 that either input accepted before then is discarded with the rest of the
 domain's state. Every output vector that the demapper had
 not accepted is lost, and ``m_axis_sym_tvalid`` may fall without its beat
@@ -787,15 +800,19 @@ reset.
 
 The minimum of 16 cycles is derived as follows. The asynchronous assertion
 clears the synchronizer at once. The two further flip-flops take 2 edges, the
-distribution stages 2 and the synchronous reset 1, so every ``clk_core``
-flip-flop is reset on the fifth edge, with 11 cycles to spare. After
-``rst_core_n`` rises, the synchronizer, the two further flip-flops and the
-distribution keep the domain in reset for 6 more edges, so the release adds to
-the length and never shortens it. Every clock gate is enabled in reset, so
-gated flip-flops see the same edges. The crossings to ``pclk`` and ``tck`` are
-four-phase handshakes whose ``clk_core`` side goes to idle (acknowledge low) in
-reset. They need no edge of the other clock during the reset, because the other
-side acts on the level that it finds afterwards.
+distribution stages 2 and the synchronous reset 1, so every flip-flop of the
+top is reset on the fifth edge. The cluster's reset register adds 1, so every
+flip-flop of the clusters is reset on the sixth edge, with 10 cycles to spare.
+After ``rst_core_n`` rises, the synchronizer, the two further flip-flops and
+the distribution keep the top in reset for 6 more edges and the clusters for
+7, so the release adds to the length and never shortens it. Every clock gate
+is enabled in reset, so gated flip-flops see the same edges. The crossings to
+``pclk`` and ``tck`` are four-phase handshakes whose ``clk_core`` side goes to
+idle (acknowledge low) in reset, except the answer to the TAP's status polls.
+That answer has no reset at all, so it goes on answering through a core reset
+with the reset state, and a reset never changes the word while the TAP may be
+taking it. The handshakes need no edge of the other clock during the reset,
+because the other side acts on the level that it finds afterwards.
 
 Reset of ``pclk`` alone
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -827,7 +844,9 @@ request as soon as it is asserted, and the instruction register takes IDCODE
 at the first ``tck`` edge. An MBIST run that was started from the TAP is
 aborted, because the controller's Test-Logic-Reset state reaches ``clk_core``
 as a synchronized level. A run started from APB and the published MBIST result
-are not affected, nor are detection and the registers.
+are not affected, nor are detection and the registers. The TAP's copy of the
+MBIST status is cleared to zero, and the TAP polls the core again once the
+controller has left Test-Logic-Reset.
 
 The minimum of 1 cycle (20 ns) is enough because the controller's flip-flops
 are reset without a clock. The TAP's other flip-flops are reset on the first
@@ -860,7 +879,8 @@ output buffer, so it starts only when nothing in them is still needed:
 #. After a request, the detector finishes every slot whose channel has begun
    to arrive, and refuses the first header of the next slot. Samples of the
    slots being finished are still accepted.
-#. MBIST starts when all 64 physical slots are free and the output buffer is
+#. MBIST starts when the detector is idle (``det_idle``): no slot has begun
+   and not finished, all 64 physical slots are free and the output buffer is
    empty. From the request to the start, ``MBIST_STATUS.PENDING`` is set.
 #. While MBIST runs, both stream readies are low and no subcarrier is issued.
 #. When it finishes or is aborted, the memories return to the datapath and the

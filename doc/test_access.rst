@@ -100,10 +100,10 @@ cycles (3.7 us). At its end ``DONE`` is set, ``FAIL`` and the first failing
 memory are published, and the hold is released.
 
 Every memory is overwritten by the test, so ``det_idle`` must be high only
-while no memory holds live data: every physical bundle slot free, nothing in
-flight and the output buffer empty. A request made during detection therefore
-stays pending until traffic stops. A request made while another is pending or
-busy is ignored.
+while no memory holds live data: no slot begun and not finished, every
+physical bundle slot free, nothing in flight and the output buffer empty. A
+request made during detection therefore stays pending until traffic stops. A
+request made while another is pending or busy is ignored.
 
 Each engine runs March C- twice, first with the all-zero background and then
 with the all-one background. For background ``D``, ``0`` below stands for
@@ -234,14 +234,35 @@ alive.
    * - 10:4
      - First failing memory (0 to 78)
    * - 11
-     - Request still waiting for its acknowledge
+     - Request still waiting for its acknowledge, or for a poll that shows
+       the core's status after the start
 
-``PENDING``, ``BUSY`` and ``DONE`` reach ``tck`` through two-flop
-synchronizers. ``FAIL`` and the memory number are captured without one,
-qualified by the synchronized ``DONE``, because the core changes them only in
-the cycle in which ``DONE`` rises and holds them until the next run
-completes. Allow three ``tck`` cycles between a change in the core and its
-capture.
+The data register captures the TAP's own copy of the MBIST status, which the
+TAP keeps up to date by polling the core for the whole status word
+(``PENDING``, ``BUSY``, ``DONE``, ``FAIL`` and the memory number) under a
+four-phase handshake. The TAP raises its request, the core loads the word in
+the edge that raises its acknowledge, and the TAP takes the word once the
+acknowledge has passed its two-flop synchronizer, then drops the request.
+The word is loaded 2 to 3 ``clk_core`` cycles after the ``tck`` edge that
+raised the request and is held until the next request, so it is stable when
+the TAP takes it, and a capture always shows a state that the core was in.
+One poll takes 6 ``tck`` cycles, so the copy follows the core within 10
+``tck`` cycles (200 ns at 50 MHz). The count is of ``tck`` edges, so after a
+wait with ``tck`` stopped, clock at least 10 cycles in Run-Test/Idle (for
+example ``RUNTEST 10 TCK``) before the scan that captures ``MBIST_STATUS``. ``FAIL`` and the memory number show only while the copy's
+``DONE`` is set.
+
+A TAP reset (``trst_n`` or Test-Logic-Reset) clears the copy to zero. Loading
+``MBIST_STATUS`` and reaching its capture from Test-Logic-Reset takes at
+least 12 ``tck`` edges, by which time a poll has completed. ``rst_core_n``
+does not stop the polls, so the copy shows the core's reset state within the
+same time as any other change. At power-up the copy is valid once
+``clk_core`` has run while the TAP was in Test-Logic-Reset, as the resets
+require; before that it is unknown.
+
+After an MBIST start over the TAP, bit 11 stays set until a poll that began
+after the core's acknowledge has returned. While bit 11 is clear, the copy
+therefore never shows the last run's result as the new run's.
 
 TDO is launched on the rising edge of ``tck``, not the falling edge, and is
 zero outside Shift-IR and Shift-DR. The 10 ns output budget cannot be met at
@@ -293,16 +314,17 @@ The ``presetn`` figure covers the bridge's handshake: the request falls three
 ``pclk`` edges after the assertion, the core drops its acknowledge about
 3 ns later, and the ``pclk`` side reads the acknowledge again only after the
 release. ``trst_n`` needs no clock for the controller, and the one cycle lets
-the IR and the status synchronizers clear. The ``rst_core_n`` figure is set
-by the cluster pipelines, and the units here need only two cycles of it.
+the IR, the TAP's synchronizers, its status request and its copy of the
+MBIST status clear. The ``rst_core_n`` figure is set by the cluster
+pipelines, and the units here need only two cycles of it.
 
 
 Integration
 -----------
 
 ``mud_top_mbist`` runs on ``clk_core`` and its ``rst_n`` comes from the
-core's reset synchronizer. The TAP levels enter it unsynchronized. Its
-parameter ``STATUS_DELAY`` (16) is the number of cycles after
+core's reset synchronizer. The TAP's request, select and status request
+levels enter it unsynchronized. Its parameter ``STATUS_DELAY`` (16) is the number of cycles after
 ``cluster_start`` or ``cluster_abort`` before MBIST reads ``cluster_busy``,
 so the round trip through the cluster port registers and any spine
 registers must be shorter. ``det_idle`` must fall within ``HOLD_SETTLE``
@@ -336,6 +358,19 @@ registers must be shorter. ``det_idle`` must fall within ``HOLD_SETTLE``
      - 1
      - out
      - Synchronized copy of ``tap_request``, back to the TAP
+   * - ``tap_status_request``
+     - 1
+     - in
+     - TAP status poll request level (``tck`` domain)
+   * - ``tap_status_acknowledge``
+     - 1
+     - out
+     - Acknowledge of the poll, back to the TAP
+   * - ``tap_status``
+     - 11
+     - out
+     - Status word ``{fail_mem[6:0], fail, done, busy, pending}``, loaded
+       with the acknowledge and held until the next poll
    * - ``det_idle``
      - 1
      - in
@@ -422,14 +457,26 @@ registers must be shorter. ``det_idle`` must fall within ``HOLD_SETTLE``
      - 1
      - in
      - From ``tap_acknowledge``
-   * - ``status_pending``, ``status_busy``, ``status_done``, ``status_fail``
+   * - ``status_request``
+     - 1
+     - out
+     - To ``tap_status_request``
+   * - ``status_acknowledge``
      - 1
      - in
-     - From ``mud_top_mbist``
-   * - ``status_fail_mem``
-     - 7
+     - From ``tap_status_acknowledge``
+   * - ``status``
+     - 11
      - in
-     - From ``mud_top_mbist``
+     - From ``tap_status``
+
+The ``clk_core`` side of the status poll is ``mud_tap_status``, inside
+``mud_top_mbist``. It synchronizes the request with ``mud_sync2`` and
+registers the result as the acknowledge, and it loads the word from the live
+status in the edge that raises the acknowledge. Nothing in it is reset, so
+the polls go on through a core reset and return the reset state, and a reset
+never cuts a poll short or changes the word while the TAP may be taking it.
+The acknowledge settles while the TAP is in Test-Logic-Reset.
 
 ``mud_apb_bridge`` holds the access in ``pclk`` registers and passes a
 four-phase request and acknowledge through two-flop synchronizers. The core

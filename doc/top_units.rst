@@ -53,8 +53,8 @@ before the issue reaches the cluster.
 
 The detector counts beats from the start of the stream. A ``tlast`` on a beat
 other than beat 7, or a missing ``tlast`` on beat 7, pulses
-``STATUS.SMP_LAST_ERR``, and the beat is used in the position that the count
-gives it.
+``STATUS.SMP_LAST_ERR`` as the beat leaves the four-beat buffer, and the beat
+is used in the position that the count gives it.
 
 Channel estimates
 -----------------
@@ -70,8 +70,8 @@ Coefficient beat ``k`` (0 to 127 after the header) goes to cluster
 ``(k mod 16)/4`` with ``chn_layer = k/16`` and ``chn_quarter = k mod 4``.
 The expected bundle index counts from 0 at each slot start. A ``BUNDLE`` field
 that differs from it pulses ``STATUS.CHN_INDEX_ERR`` and the expected index is
-used. A ``tlast`` on any beat other than beat 128 pulses
-``STATUS.CHN_LAST_ERR``.
+used. A ``tlast`` on any beat other than beat 128, or a missing ``tlast`` on
+beat 128, pulses ``STATUS.CHN_LAST_ERR``.
 
 Hold-offs
 ---------
@@ -260,15 +260,27 @@ Resets and MBIST
 ----------------
 
 The ``clk_core`` reset passes the synchronizer and then two register stages,
-one chain for the top's logic and one for each cluster, so the top and all
-four clusters leave reset on the same edge. Both ``tready`` outputs and
-``m_axis_sym_tvalid`` are also gated with the synchronizer's output, so they
-fall from the second edge after ``rst_core_n`` falls. After a reset of
+one chain for the top's logic and one for each cluster. Each cluster
+registers its ``rst_n`` once more, like its other inputs, so the clusters
+leave reset one cycle after the top. Their input registers delay everything
+that the top sends by the same cycle, so nothing is lost. Both ``tready``
+outputs and ``m_axis_sym_tvalid`` are also gated with the synchronizer's
+output, so they fall from the second edge after ``rst_core_n`` falls. After a reset of
 ``clk_core`` alone, both senders must restart at the first beat of a slot.
 
-The issue control reports idle to MBIST (``det_idle``) while every physical
-slot is free, no subcarrier is in flight, no frame runs, the gain unit is
-idle, the output buffer is empty and the channel stream is at a header.
-Samples that wait in the sample buffers for the next slot's channel do not
-keep the detector busy, because those buffers are registers and MBIST leaves
-them unchanged.
+The top reports the detector idle (``det_idle``) while every physical slot is
+free, no subcarrier is in flight, no frame runs, the gain unit is idle, the
+output buffer is empty and the channel stream is at the first header of a
+slot, so that no slot has begun and not finished. The same condition lets
+MBIST start, sets ``STATUS.DRAINED`` when it rises and lets ``SLOT_CFG``
+take a write. Samples that wait in the sample buffers for the next slot's
+channel do not keep the detector busy, because those buffers are registers
+and MBIST leaves them unchanged.
+
+The TAP (``mud_tap``, on ``tck``) keeps its own copy of the MBIST status for
+its ``MBIST_STATUS`` register and polls the core for it. The MBIST controller
+(``mud_top_mbist``) answers each poll through ``mud_tap_status``, which loads
+the whole status word in the edge that raises its acknowledge and holds it
+until the next poll, so the TAP takes a word that is stable and that the
+core's status held. *Margarite-MUD test access* gives the handshake, its
+latency and its resets.

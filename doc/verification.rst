@@ -289,6 +289,54 @@ Verilator prints no summary after the verdict.
        free. Prints ``subcarrier_cycles`` and the peak window.
      - R2
 
+The locked bench holds the ten runs above. The project's own tests of the top
+are kept as a patch to a copy of it. ``tests/bench/mud_tb.patch`` adds their
+tests, ``tests/bench/runs.txt`` gives their plusargs, and ``make
+bench-sources`` applies both to a copy in the build folder. The top's
+sign-off reads that copy, so it runs the runs below with the ten above. The
+patch also has every run expect ``STATUS.DRAINED`` set once its traffic has
+drained, and ``IRQ_EN`` to hold six bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Plusargs
+     - What the run does
+     - Answers
+   * - ``+test=drained +case=ahead``
+     - Nothing set at reset, or by ``rst_core_n`` on an idle detector, with
+       every ``IRQ_EN`` bit set. Two slots with the channel sent ahead, in
+       which ``STATUS`` must never show ``DRAINED``, and then ``irq`` within
+       10 ``pclk`` cycles of the last output beat. ``irq`` with and without
+       ``IRQ_EN.DRAINED`` and after the clear, and ``SLOT_CFG`` written
+       with ``DET_EN`` cleared after the drain. Reads of ``STATUS`` against
+       the release of a slot's last output beat find the ``clk_core`` cycle
+       of the set, where a clearing write one cycle later must clear the bit
+       and one in that cycle must leave it set. Last, ``rst_core_n`` in
+       mid-slot must set nothing.
+     - Q4, D1
+   * - ``+test=begun_slot``
+     - Slots of one symbol, with a slot begun whose first bundles have been
+       detected and sent, so that all 64 physical slots are free, and whose
+       later bundles have not arrived. ``DRAINED`` must stay clear, a valid
+       ``SLOT_CFG`` write with ``DET_EN`` cleared must get ``pslverr`` and
+       leave ``SLOT_CFG`` unchanged, and an MBIST request must stay
+       ``PENDING`` until the slot has finished.
+     -
+   * - ``+test=chn_tlast``
+     - A channel bundle without ``tlast`` on beat 128 must set
+       ``STATUS.CHN_LAST_ERR``, and its beats are still used in the positions
+       that the detector's count gives them, with every output beat checked.
+     -
+   * - ``+test=tap_status_reset``
+     - ``MBIST_STATUS`` captured over the TAP around ``rst_core_n``,
+       ``trst_n`` and Test-Logic-Reset, before, during and after a failing
+       run. Every capture must show a state that the core's status was in,
+       never ``DONE`` without the run's ``FAIL`` and memory number, and must
+       follow the core within about 10 ``tck`` cycles.
+     -
+
 Memory faults
 ~~~~~~~~~~~~~
 
@@ -382,6 +430,16 @@ first cycle after the reset must wait until ``DET_EN`` is set again. A read
 that ``rst_core_n`` cut must complete, and its data is not checked, because
 the specification leaves it unspecified. After ``presetn``, an access started
 in the first ``pclk`` cycle must return ``CTRL`` unchanged.
+
+MBIST status crossing
+---------------------
+
+The bench's simulation gives each synchronizer of the MBIST status crossing
+the same delay, so it cannot show the case in which the request, acknowledge
+and valid paths are skewed against each other. ``make status-crossing``
+covers that case with a formal check of the crossing (``tests/formal/``).
+Its property is that every word the TAP takes is a word that the core's
+status held, with each synchronizer's path delayed by any number of cycles.
 
 Results on the RTL
 ------------------
@@ -523,9 +581,7 @@ Not covered
 -----------
 
 * A clearing write to ``STATUS`` in the cycle in which the hardware sets the
-  same bit.
-* A missing ``tlast`` on channel beat 128, whose effect the interface does
-  not give.
+  same bit, except for ``DRAINED``, which run ``drained`` covers.
 * A channel header accepted in the few cycles in which an MBIST request
   reaches the core, so that ``det_idle`` falls during the eight cycles of
   settling and MBIST must wait again.
