@@ -63,6 +63,9 @@ step bench_top 2 - no "signoff run signoff/mud_top.toml -j 4 --only lock,design,
 # Each bench run twice more, one at a time, against its sign-off log, with its CPU time
 step bench_repeat 1 bench_top no "python3 scripts/bench_repeat.py build/ci/signoff_top_bench"
 
+# Proof of the MBIST status crossing (the unbounded proof and its cover run; the bounded run is left to make)
+step status_crossing 2 - no "make status-crossing FORMAL_TASKS='prove cover' FORMAL_JOBS=2"
+
 # Model and cases
 step model_cases 1 - no "python3 -m model.detector tests/cases/*"
 step model_lanes 1 - no "python3 -m model.detector --lanes 8 tests/cases/*"
