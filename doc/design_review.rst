@@ -613,8 +613,9 @@ and *Closure*).
        core's acknowledge has returned. *Test access*, section TAP, gives
        the latency in ``tck`` cycles and asks for 10 cycles in Run-Test/Idle
        after a wait with ``tck`` stopped.
-     - Bench run ``mbist`` (a TAP start, then the status read). The stopped
-       ``tck`` is not simulated.
+     - Bench run ``idle_tlast_status`` (a TAP start after a failed run, then
+       a two-bit instruction scan and the capture). The stopped ``tck`` is
+       not simulated.
    * - M2
      - In the plan as reviewed, ``rst_core_n`` reset the core side of the
        status poll. A short reset in mid-poll sets the poll into a rhythm in
@@ -625,7 +626,7 @@ and *Closure*).
        synchronized request registered once more, so the polls go on through
        a core reset and return the reset state.
      - ``make status-crossing``, with ``rst_core_n`` at any time, and bench
-       runs ``mbist`` and ``tap_status_reset``.
+       runs ``mbist`` and ``idle_tlast_status``.
    * - M3
      - At power-up with ``clk_core`` stopped, the TAP can take a word that
        the core never loaded.

@@ -252,7 +252,9 @@ wait with ``tck`` stopped, clock at least 10 cycles in Run-Test/Idle (for
 example ``RUNTEST 10 TCK``) before the scan that captures ``MBIST_STATUS``. ``FAIL`` and the memory number show only while the copy's
 ``DONE`` is set.
 
-A TAP reset (``trst_n`` or Test-Logic-Reset) clears the copy to zero. Loading
+A TAP reset (``trst_n`` or Test-Logic-Reset) clears the copy to zero. It holds
+the request low for at least one ``tck`` cycle, and the core drops its
+acknowledge within 3 ``clk_core`` cycles, so the next poll starts clean. Loading
 ``MBIST_STATUS`` and reaching its capture from Test-Logic-Reset takes at
 least 12 ``tck`` edges, by which time a poll has completed. ``rst_core_n``
 does not stop the polls, so the copy shows the core's reset state within the

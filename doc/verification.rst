@@ -316,130 +316,65 @@ drained, and ``IRQ_EN`` to hold six bits.
        and one in that cycle must leave it set. Last, ``rst_core_n`` in
        mid-slot must set nothing.
      - Q4, D1
-   * - ``+test=begun_slot``
-     - Slots of one symbol, with a slot begun whose first bundles have been
-       detected and sent, so that all 64 physical slots are free, and whose
-       later bundles have not arrived. ``DRAINED`` must stay clear, a valid
-       ``SLOT_CFG`` write with ``DET_EN`` cleared must get ``pslverr`` and
-       leave ``SLOT_CFG`` unchanged, and an MBIST request must stay
-       ``PENDING`` until the slot has finished.
-     -
-   * - ``+test=chn_tlast``
-     - A channel bundle without ``tlast`` on beat 128 must set
-       ``STATUS.CHN_LAST_ERR``, and its beats are still used in the positions
-       that the detector's count gives them, with every output beat checked.
-     -
-   * - ``+test=tap_status_reset``
-     - ``MBIST_STATUS`` captured over the TAP around ``rst_core_n``,
-       ``trst_n`` and Test-Logic-Reset, before, during and after a failing
-       run. Every capture must show a state that the core's status was in,
-       never ``DONE`` without the run's ``FAIL`` and memory number, and must
-       follow the core within about 10 ``tck`` cycles.
-     -
-
-Memory faults
-~~~~~~~~~~~~~
-
-The ``mbist`` run sets each fault through the macro models' fault package,
-whose ``second_target`` gives the same cell fault to a second memory. Each
-faulted run must show ``BUSY`` before ``DONE``, ``DONE`` cleared by the
-request, no result before ``DONE``, and then ``FAIL`` with the expected
-memory on APB and on the TAP, and ``STATUS.MBIST_FAIL``. A run started over
-APB is disturbed while busy by ``trst_n``, an IDCODE load and ``presetn``,
-none of which may stop it, and its failure must raise ``irq`` through
-``IRQ_EN.MBIST_FAIL``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Memories faulted
-     - Fault
-     - Started from
-     - Expected
-   * - 31 (cluster 1, state memory 4)
-     - stuck at 1
-     - APB
-     - 31
-   * - 76 (output buffer 4)
-     - coupling, rising aggressor
-     - TAP
-     - 76
-   * - 4 and 2 (cluster 0, channel memories)
-     - stuck at 0, same cell
-     - APB
-     - 2, the lower of two that fail in one cycle
-   * - 54 and 43 (cluster 3 channel 0, cluster 2 inverse 1)
-     - stuck at 1
-     - TAP
-     - 43, the lower cluster
-   * - 78 and 71 (gain memory, cluster 3 state memory 8)
-     - stuck at 0
-     - APB
-     - 71, the clusters before the top
-   * - 78 (gain memory)
-     - coupling, falling aggressor
-     - TAP
-     - 78
-
-Figures
--------
-
-The bench prints the figures of the slot goal, and the power window, as
-``FIGURE`` lines.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Run
-     - Measure
-   * - ``subcarrier_cycles``
-     - ``workload``
-     - Mean issue interval over the full-rate window: the ``clk_core``
-       cycles from the first output beat of bundle 1 to the first output beat
-       of bundle 40, divided by the 1,848 subcarriers issued between the last
-       subcarrier of bundle 1 (96th) and the last of the slot (1,944th). A
-       bundle's first beat leaves a fixed time after its last subcarrier is
-       issued, so the difference is set by the issue interval alone. The run
-       fails if the window is shorter than 30,000 cycles.
-   * - ``slot_overhead_cycles``
-     - ``radio``
-     - The largest, over every slot after the first, of the cycles in which a
-       paced sample beat was offered and refused for longer than one frame
-       (20 cycles) at a stretch, counted whole. Shorter waits are the frame's
-       own alignment. The first slot is left out, because its wait for the
-       first inverse after reset is not a slot boundary.
-   * - ``peak_start_ns``, ``peak_end_ns``
-     - ``workload``
-     - The power window, 30,000 ``clk_core`` cycles from the first output
-       beat of bundle 1, inside full-rate detection. The sign-off power
-       settings name these two figures.
-
-Resets
-------
-
-The reset run follows the reset rules of the specification. Each reset is
-held low for exactly its minimum length (16 ``clk_core``, 4 ``pclk`` and
-1 ``tck`` cycles), from a quarter period after an edge of its own clock.
-``trst_n`` therefore rises 15 ns before the next rising edge of ``tck``.
-
-After ``rst_core_n``, the registers are back at their reset values, and both
-senders restart at the first beat of the slot that the sample sender was in,
-with the output checked from that slot's first beat. The beats offered in the
-first cycle after the reset must wait until ``DET_EN`` is set again. A read
-that ``rst_core_n`` cut must complete, and its data is not checked, because
-the specification leaves it unspecified. After ``presetn``, an access started
-in the first ``pclk`` cycle must return ``CTRL`` unchanged.
+   * - ``+test=idle_tlast_status +case=zero_rho,ahead``
+     - Three tests in turn, with a ``clk_core`` reset between them, because
+       the bench takes at most 12 runs. ``begun_slot`` on ``zero_rho`` (one
+       slot of two bundles and one symbol): bundle 0 is detected and sent
+       with bundle 1's channel held back, so that all 64 physical slots are
+       free while the slot has begun. ``STATUS`` must read 0 and ``irq`` stay
+       low, a ``SLOT_CFG`` write with ``DET_EN`` cleared must get ``pslverr``
+       and leave the register unchanged, and an MBIST request must read
+       ``PENDING`` on every read until bundle 1's late channel has been
+       detected and its 48 beats, checked against the case, have left. Then
+       ``DRAINED`` and ``irq`` must follow within 10 ``pclk`` cycles, MBIST
+       must run and pass, and ``SLOT_CFG`` must take the new value.
+       ``chn_tlast`` on ``ahead``: a bundle with ``tlast`` low on every beat
+       and, in the next slot, one with ``tlast`` also on beat 60 must each set
+       ``STATUS.CHN_LAST_ERR`` and ``irq``, with every output beat checked.
+       ``tap_status_reset``: with a stuck cell in memory 21, four failing
+       runs from APB, polled on the TAP, each followed by ``rst_core_n`` of
+       16 cycles at an offset of -42, -28, -14 or 0 ns from the Capture-DR
+       edge of a poll. Every capture must be the failing result (``DONE``,
+       ``FAIL``, memory 21) or the reset state, the result must not come back
+       once the reset state has been seen, and captures during the runs must
+       never show a result without ``DONE`` or ``DONE`` with ``PENDING`` or
+       ``BUSY``. Last, a start over the TAP after a failed run, captured after
+       a two-bit instruction scan, must not show the last run's ``DONE``
+       with bit 11 clear.
+     - M1, M2
 
 MBIST status crossing
 ---------------------
 
 The bench's simulation gives each synchronizer of the MBIST status crossing
-the same delay, so it cannot show the case in which the request, acknowledge
-and valid paths are skewed against each other. ``make status-crossing``
-covers that case with a formal check of the crossing (``tests/formal/``).
-Its property is that every word the TAP takes is a word that the core's
-status held, with each synchronizer's path delayed by any number of cycles.
+the same delay, so it cannot show the case in which the request and
+acknowledge paths are skewed against each other and against the word.
+``make status-crossing`` covers that case with a formal check of the
+crossing (``tests/formal/``). It runs the real ``mud_tap`` and
+``mud_tap_status`` against a model of the core's status that steps through
+the controller's legal words (idle, pending, busy, done with a pass or one of
+two failing memories, aborts and ``rst_core_n`` at any edge), with
+``trst_n``, TMS and TDI free. Each synchronizer's first stage may keep its
+old value for up to 5 extra edges, and each bit of the word that the TAP
+samples may be the current value or the one at the previous ``tck`` edge.
+The clocks are free apart from at least 8 ``clk_core`` edges between two
+``tck`` edges (28 in the design). The property is that the TAP's copy and
+the captured view are always legal words and that each new value is a word
+that the core's status held since the last one, so ``FAIL`` and the memory
+number always belong to the ``DONE`` they are shown with. The target runs
+an unbounded proof, a bounded run of 140 steps and a cover run that must
+reach a failing result taken, a take after a TAP reset and one after a core
+reset in mid-poll, and word bits changing at a ``tck`` edge.
+``make status-crossing-previous`` runs the same check on the TAP of commit
+334ce5c, which had a synchronizer for each status level, and passes only if
+the check finds a counterexample.
+
+The check does not cover bit 11 and its stale flag, the instruction and
+data register sequences or TDO, and it proves nothing for a synchronizer
+that holds its old value for 6 or more extra edges: then a TAP reset, which
+drops the request for one ``tck`` cycle, can end before the core has dropped
+its acknowledge. In the design the core drops it within 3 ``clk_core``
+cycles of the 28 in a ``tck`` cycle.
 
 Results on the RTL
 ------------------
