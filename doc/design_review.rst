@@ -23,7 +23,8 @@ change (the bit, its set condition, the patch and the metal-only scheme),
 given only the requirements and that plan. M1 to M4 come from a review, given
 only the requirements and the plan, of the change that took ``DRAINED`` into
 the RTL of the top, counted a begun slot as busy, flagged a missing channel
-``tlast`` and carried the MBIST status to ``tck`` as one word.
+``tlast`` and carried the MBIST status to ``tck`` as one word, and M5 to M10
+from a second review of the status poll as the first review left it.
 
 A covering test named as a bench run is a run of the top-level testbench,
 given by its ``+test`` and ``+case`` arguments as *Verification* lists them. A
@@ -640,4 +641,46 @@ and *Closure*).
        begun slot, so ``DRAINED``, ``SLOT_CFG`` and a pending MBIST wait.
      - minor
      - *Margarite-MUD interface*, section Channel estimates, says so.
+     - None.
+   * - M5
+     - A start over the TAP while an APB run is busy, or while ``clk_core``
+       is in reset, is acknowledged and dropped, so bit 11 clears and the
+       TAP can take the APB run's result, or an idle word, as its own run's.
+     - moderate
+     - None in the design, whose rule that a request made while another is
+       pending or busy is ignored predates the poll. *Test access*, section
+       Running MBIST, says so and asks for ``BUSY`` and ``DONE`` to be read
+       before a start over the TAP.
+     - None.
+   * - M6
+     - An APB start and a TAP start in the same ``clk_core`` cycle have no
+       stated outcome.
+     - minor
+     - *Test access* states it: one run, owned by APB.
+     - None.
+   * - M7
+     - A two-bit instruction scan reaches the capture of ``MBIST_STATUS`` at
+       the eleventh edge after Test-Logic-Reset, not the twelfth.
+     - minor
+     - Corrected. The first poll returns by the fifth edge.
+     - ``make status-crossing`` (a take after a TAP reset).
+   * - M8
+     - The poll's counts in ``tck`` cycles hold only while ``clk_core``
+       answers within a ``tck`` cycle, about 170 MHz at 50 MHz ``tck``.
+     - minor
+     - *Test access* states the condition.
+     - ``make status-crossing`` assumes at least 8 ``clk_core`` edges
+       between two ``tck`` edges.
+   * - M9
+     - The resets may come in any order, and a TAP that leaves
+       Test-Logic-Reset before ``clk_core`` runs can take a word that the
+       core never loaded.
+     - minor
+     - *Test access* asks for the TAP to stay in Test-Logic-Reset until
+       ``clk_core`` runs, and gives the copy as unknown until then.
+     - None.
+   * - M10
+     - Bit 11 after a start that the TAP ignores is not stated.
+     - minor
+     - *Test access* states that such a start changes nothing.
      - None.

@@ -510,7 +510,7 @@ These are known and stay open. Each is stated where the project documents it.
   release's metal-only ``STATUS.DRAINED`` layout, in the second on that
   layout, and in the third at the top with nothing else running, each on the repeat of an unmutated run, so 1.2 is not
   signed off (*Runs*, section Release 1.2). The item stands open as a tool row in the pending list, with
-  a script that repeats every bench run alone as its stand-in. The locked bench and the RTL cannot change, so the make targets (six cores
+  a script that repeats every bench run alone as its stand-in. The locked runs cannot be shortened, so the make targets (six cores
   for the cluster's sign-off run and four for the top's, the project's
   checks after the last one) and the test
   command keep the check off a busy machine. The runs together take
@@ -538,6 +538,20 @@ These are known and stay open. Each is stated where the project documents it.
 * The equivalence proof leaves out the top's scan outputs and does not prove
   shift mode. The scan flush on the final netlists covers the chains.
 * Memory faults exist only in the testbench's SRAM models.
+* A start over the TAP while an APB-started run is busy, or while
+  ``clk_core`` is in reset, is acknowledged and dropped, so the TAP can read
+  the other run's result, or an idle word, after it. Read ``BUSY`` and
+  ``DONE`` before a start over the TAP (*Test access*, section Running
+  MBIST).
+* The TAP's copy of the MBIST status is unknown until ``clk_core`` has run
+  while the TAP was in Test-Logic-Reset, and its counts in ``tck`` cycles
+  hold only while ``clk_core`` runs at 170 MHz or more. Gating the polled
+  word with the core's reset would remove the first condition; it is not
+  done.
+* The formal check of the MBIST status crossing does not cover bit 11, the
+  scan sequences or TDO, and holds for synchronizers that resolve within 5
+  extra edges (*Verification*, section MBIST status crossing). A stopped
+  ``tck`` across the end of a run is not simulated.
 * Dynamic drop, electromigration and the power of shift mode are not
   analysed (*Margarite-MUD power and IR drop*, section Not analysed).
 * The lane count is 16. Fewer lanes take every row in two passes, which

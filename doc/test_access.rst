@@ -103,7 +103,11 @@ Every memory is overwritten by the test, so ``det_idle`` must be high only
 while no memory holds live data: no slot begun and not finished, every
 physical bundle slot free, nothing in flight and the output buffer empty. A
 request made during detection therefore stays pending until traffic stops. A
-request made while another is pending or busy is ignored.
+request made while another is pending or busy is ignored, and a TAP request
+is then acknowledged all the same, so check ``BUSY`` and ``DONE`` before a
+start over the TAP. An APB start and a TAP start in the same ``clk_core``
+cycle give one run, owned by APB, which leaving the MBIST instructions does
+not abort.
 
 Each engine runs March C- twice, first with the all-zero background and then
 with the all-one background. For background ``D``, ``0`` below stands for
@@ -247,7 +251,9 @@ The word is loaded 2 to 3 ``clk_core`` cycles after the ``tck`` edge that
 raised the request and is held until the next request, so it is stable when
 the TAP takes it, and a capture always shows a state that the core was in.
 One poll takes 6 ``tck`` cycles, so the copy follows the core within 10
-``tck`` cycles (200 ns at 50 MHz). The count is of ``tck`` edges, so after a
+``tck`` cycles (200 ns at 50 MHz). These counts hold while ``clk_core`` runs at
+170 MHz or more, so that the core answers within a ``tck`` cycle; a slower
+``clk_core`` adds to them. The count is of ``tck`` edges, so after a
 wait with ``tck`` stopped, clock at least 10 cycles in Run-Test/Idle (for
 example ``RUNTEST 10 TCK``) before the scan that captures ``MBIST_STATUS``. ``FAIL`` and the memory number show only while the copy's
 ``DONE`` is set.
@@ -256,15 +262,18 @@ A TAP reset (``trst_n`` or Test-Logic-Reset) clears the copy to zero. It holds
 the request low for at least one ``tck`` cycle, and the core drops its
 acknowledge within 3 ``clk_core`` cycles, so the next poll starts clean. Loading
 ``MBIST_STATUS`` and reaching its capture from Test-Logic-Reset takes at
-least 12 ``tck`` edges, by which time a poll has completed. ``rst_core_n``
+least 11 ``tck`` edges (with a two-bit instruction scan), and the first poll
+returns by the fifth. ``rst_core_n``
 does not stop the polls, so the copy shows the core's reset state within the
 same time as any other change. At power-up the copy is valid once
-``clk_core`` has run while the TAP was in Test-Logic-Reset, as the resets
-require; before that it is unknown.
+``clk_core`` has run while the TAP was in Test-Logic-Reset; before that it is
+unknown, so keep the TAP in Test-Logic-Reset until ``clk_core`` runs.
 
 After an MBIST start over the TAP, bit 11 stays set until a poll that began
 after the core's acknowledge has returned. While bit 11 is clear, the copy
-therefore never shows the last run's result as the new run's.
+therefore never shows the last run's result as the new run's. A start that
+the TAP ignores, because its last request still waits, changes nothing, bit
+11 included.
 
 TDO is launched on the rising edge of ``tck``, not the falling edge, and is
 zero outside Shift-IR and Shift-DR. The 10 ns output budget cannot be met at

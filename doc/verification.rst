@@ -529,10 +529,10 @@ Not covered
 Coverage
 --------
 
-The sign-off coverage check runs the ten runs with line and branch
-coverage. At the top level it counts all of the RTL. The cluster partition
-(``designs/mud_cluster.json``) lists the same ten runs and counts the
-instance ``u_cluster0``. Each level takes about 3 minutes with four cores.
+The sign-off coverage check runs the bench's runs with line and branch
+coverage: at the top level the ten locked runs and the project's two, and it
+counts all of the RTL. The cluster partition (``designs/mud_cluster.json``)
+lists the ten locked runs and counts the instance ``u_cluster0``. Each level takes about 3 minutes with four cores.
 CI runs both:
 
 .. code-block:: sh
