@@ -572,16 +572,16 @@ cannot be reached from the ports.
    * - ``mud_inv_engine.sv:66``
      - A Gram part scaled up by 2^0 to 2^14 in ``scale_part``. In every case
        the parts are either scaled down or scaled up by more than 2^14.
-   * - ``mud_inv_engine.sv:1071``
+   * - ``mud_inv_engine.sv:1082``
      - An inverse whose largest part leaves a negative exponent.
    * - ``mud_inv_engine.sv:1188``, ``mud_out_buffer.sv:277``
      - A pivot row waiting for its reciprocal or for a pending write, and a
        gain read refused in the cycle of a gain write. Both are interlocks
        that the timing of every run avoids.
-   * - ``mud_top_mbist.sv:175``
+   * - ``mud_top_mbist.sv:178``
      - ``det_idle`` falling while MBIST settles (see *Not covered*).
    * - ``mud_apb_bridge.sv:85``, ``mud_gain_unit.sv:271``,
-       ``mud_out_buffer.sv:321``, ``mud_apb_regs.sv:100``
+       ``mud_out_buffer.sv:321``, ``mud_apb_regs.sv:102``
      - Default arms for state codes that are never assigned, and for a
        remainder of three, which the division by three never leaves.
 

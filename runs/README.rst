@@ -430,3 +430,43 @@ something.
      - 0
      - 119,991 to 127,403 placed cells
      - release_1.2.rst
+   * - mud_top
+     - release 1.3: ``STATUS.DRAINED`` in the RTL, the idle condition with a begun slot, the channel ``tlast`` rule, the MBIST status poll; 27,949 cells
+     - final database and GDS, ECO
+     - 22.4
+     - 0
+     - 6.7
+     - none reported
+     - 0
+     - 38,953 placed cells and 1,078 spares
+     - release_1.3.rst
+   * - mud_cluster
+     - release 1.3 (the RTL and layout of 1.2), whole sign-off run at four cores beside other work (OPEN: ``mutants``, an unmutated repeat stopped)
+     - final DEF equal by digest to release 1.2's
+     - sign-off 6.3
+     - 0
+     - sign-off 3.1
+     - none reported
+     - 0
+     - as release 1.2
+     - release_1.3.rst
+   * - mud_cluster
+     - the same, whole sign-off run at six cores with nothing else running (PASS)
+     - final DEF equal by digest to release 1.2's
+     - sign-off 6.3
+     - 0
+     - sign-off 3.1
+     - none reported
+     - 0
+     - as release 1.2
+     - release_1.3.rst
+   * - mud_top
+     - release 1.3, whole ``--record`` sign-off run at four cores (PASS)
+     - final database and GDS, ECO
+     - sign-off 21.4
+     - 0
+     - sign-off 6.7
+     - none reported
+     - 0
+     - 38,953 placed cells and 1,078 spares
+     - release_1.3.rst

@@ -19,35 +19,17 @@ mud_top,bench_peak_end_ns,23782.4
 mud_top,bench_peak_start_ns,2362.4
 mud_top,bench_slot_overhead_cycles,0
 mud_top,bench_subcarrier_cycles,20.028
-mud_top,cell_area_um2,6414.41
+mud_top,cell_area_um2,6413.83
 mud_top,core_area_um2,217150
 mud_top,die_area_um2,255633
-mud_top,excepted_endpoints,600
+mud_top,excepted_endpoints,616
 mud_top,exceptions,22
-mud_top,hold_slack_ns,0.007043
+mud_top,hold_slack_ns,0.006718
 mud_top,max_delays_ns,0.714
 mud_top,period_ns,0.714
-mud_top,power_mw,513.965
-mud_top,setup_slack_ns,0.019515
+mud_top,power_mw,513.908
+mud_top,setup_slack_ns,0.021363
 mud_top,slot_cycles,545082
-mud_top,synth_cells,27864
-mud_top,timed_endpoints,41002
-mud_top,wire_length_um,590159
-mud_top-drained,bench_peak_end_ns,23782.4
-mud_top-drained,bench_peak_start_ns,2362.4
-mud_top-drained,bench_slot_overhead_cycles,0
-mud_top-drained,bench_subcarrier_cycles,20.028
-mud_top-drained,cell_area_um2,6414.41
-mud_top-drained,core_area_um2,217150
-mud_top-drained,die_area_um2,255633
-mud_top-drained,excepted_endpoints,608
-mud_top-drained,exceptions,22
-mud_top-drained,hold_slack_ns,0.007043
-mud_top-drained,max_delays_ns,0.714
-mud_top-drained,period_ns,0.714
-mud_top-drained,power_mw,513.966
-mud_top-drained,setup_slack_ns,0.019546
-mud_top-drained,slot_cycles,545082
-mud_top-drained,synth_cells,27933
-mud_top-drained,timed_endpoints,41014
-mud_top-drained,wire_length_um,591359
+mud_top,synth_cells,27938
+mud_top,timed_endpoints,41110
+mud_top,wire_length_um,583241

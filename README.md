@@ -9,22 +9,20 @@ results into a consensus and orders the detected vectors for the demapper. It is
 
 <img src="runs/mud_top_final.png" width="420" alt="mud_top final layout: four clusters, the spine between them and the PLL keep-out on the north edge">
 
-**Release 1.2 is not signed off yet.** Its base adds spare cell groups to both levels (26 in a cluster,
-49 at the top) and trims the cluster's input hold pads, and its change adds `STATUS.DRAINED` to the top in
-metal only, on that base's final top database (`runs/release_1.2.rst`). Three release runs
-(`make signoff SIGNOFF_FLAGS=--release` from an empty build folder, at commits 5e48b89, bd00df5 and
-0a2a1d3) rebuilt final DEFs equal by digest to those of the development build. In the second, the
-cluster and the base top gave SIGNOFF PASS with the release bars and the project's checks all passed,
-the per-instance IR included (worst 2.75%); the change passed 30 checks, `frozen` and its zero-cell goals
-among them, and failed one, `mutants`: the repeat of an unmutated bench run (radio) ran out of the
-check's fixed 10 s CPU-time limit. In the third, the cluster passed again and the base top failed on the
-same item at six cores a run with nothing else on the machine, and the run was stopped. That item is a
-tool row in `signoff/pending`, and with `--release` it still fails the release, so 1.2 is not tagged.
-The top's and the change's sign-offs now run at four cores, at which a whole run of the same top passed
-the item. Two goals of the base are missed and stand in `signoff/pending`: setup of at least +10 ps at
-every endpoint (the cluster's input ports reach +6.3 ps) and the cluster's placed-cell goal (127,126
-against 125,000; of four layout trials, a lower price of area against period in setup repair reaches
-119,991 cells but takes the input ports' setup from +6.0 to +3.7 ps, so the base is kept).
+**Release 1.3** takes `STATUS.DRAINED` into the RTL of the top and mends three faults of the top: a slot
+whose later bundles' channel had not arrived counted as idle, a channel bundle without `tlast` on beat
+128 set no error, and the MBIST status reached `tck` bit by bit, so that a TAP capture could show a state
+that the core was never in. The top was laid out anew from its RTL; the cluster's RTL and layout are
+those of release 1.2 (`runs/release_1.3.rst`). In the development build folder the cluster and the new top each gave SIGNOFF PASS in a whole sign-off run (29 checks each, the mutation check among them) and the project's checks passed, apart from the per-instance IR, which had not finished; no release run from an empty build folder has been made of it, so it is not tagged.
+
+**Release 1.2** added spare cell groups to both levels and `STATUS.DRAINED` to the top in metal only
+(`runs/release_1.2.rst`). Each of its three sign-offs (cluster, base top, change) passed in at least one
+of its three release runs, but no run passed all three: in each, the mutation check's repeat of an
+unmutated bench run ran out of its fixed CPU-time limit at least once. Its metal-only change stays in `eco/drained/` and runs at commit 334ce5c.
+Two goals of the base are missed and stand in `signoff/pending`: setup of at least +10 ps at every
+endpoint (the cluster's input ports reach +6.3 ps) and the cluster's placed-cell goal (127,126 against
+125,000; of four layout trials, a lower price of area against period in setup repair reaches 119,991
+cells but takes the input ports' setup from +6.0 to +3.7 ps, so the base is kept).
 
 **Release 1.1 is commit ac80882** (tag v1.1), signed off from an empty build folder at both levels
 (`runs/release_1.1.rst`). Release 1.0 is commit 440b92b (`runs/release_1.0.rst`), signed off at commit
@@ -33,34 +31,35 @@ a67ab82 (`runs/closure.rst`).
 ## Targets and results
 
 Each figure names the run that made it; `runs/README.rst` has the table of runs and a record of each.
-Sign-off figures are the sign-off command's own, at SS with 5% OCV and extracted parasitics. "Base run
-1.2" is a whole `signoff run --record` of the release 1.2 base in the development build folder; "release
+Sign-off figures are the sign-off command's own, at SS with 5% OCV and extracted parasitics. "Cluster run
+1.3" and "top run 1.3" are the whole sign-off runs of release 1.3 in the development build folder
+(`runs/release_1.3.rst`, the top's with `--record`); "base run 1.2" is a whole `signoff run --record` of
+the release 1.2 base in the development build folder; "release
 run 1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 from an empty build folder.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Slot goal: overhead + 27,216 x subcarrier cycles | at most 700,000 | 0 + 27,216 x 20.028 = 545,082 | base run 1.2, top `goals` |
-| clk_core setup, cluster | 0 (release goal +10 ps) | +6.3 ps at input ports (pending for the goal; 1.1: +1.0) | base run 1.2 (PASS) |
-| clk_core setup, top | 0 (release goal +10 ps) | +19.5 ps; the change +19.7 ps | base run 1.2 (PASS); the change's timing run |
-| Hold, both modes, SS and FF | 0 | +3.1 ps cluster, +7.0 ps top and change | base run 1.2; the change's timing run |
-| Flat timing across the hierarchy | 0 | ports +18.2 ps against the mean over both levels; registers +11.1 ps setup, +5.8 ps hold (base and change) | `make flat-timing`, `make drained-flat-timing` |
-| Consensus round trip | at most 10 cycles | 8 cycles | `make consensus-latency` on the base |
-| SLVT share | at most 28% of cells | cluster 25.8%, top 18.1% | `make slvt-share` on the base |
-| Static IR drop, cluster (limit at peak) | 0.8% | passed | base run 1.2, cluster `ir` |
-| Static IR drop, top with the clusters' power (limit at peak) | 1.6% | passed | base run 1.2, top `ir` |
-| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | worst 2.75% (u_cluster0 VDD), every instance and rail passes (1.1: 2.71%) | second release run 1.2, `make ir-instances` |
-| Power at peak | none stated (release goal below 527.2 mW, top logic and clock at most 23.4 mW) | 120.2 mW a cluster, 514.0 mW the detector; top logic and clock 16.3 mW | base run 1.2, `power` |
-| Outline | about 1.6:1; cluster at most 52,100 um2, die at most 256,000 um2 | 272.2 x 191.2 um (52,026 um2); 636.3 x 401.8 um (255,633 um2), 1.58:1 | base run 1.2, `goals` |
-| Router violations, DRC and LVS | 0, clean | 0, clean at both levels of the base | base run 1.2 |
-| Cells, cluster | 144,000 (locked), release goal 125,000 placed | 99,153 synthesized, 127,126 placed and 572 spares (pending for the goal; four layout trials, the best 119,991 at +3.7 ps setup, not taken) | `make cell-kinds` on the base |
-| Cells, top | 60,000 (locked), release goal 41,800 placed | 27,864 synthesized, 39,065 placed and 1,078 spares | `make cell-kinds` on the base |
-| Hold pads on scan-in pins | release goal 400 a cluster, 50 at the top | 69 and 13 | `make cell-kinds` on the base |
-| Spare groups within reach | every row point within 30 um | 27.4 um cluster, 26.9 um top | `make check` on the base |
-| The change: cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 30 spare cells used, 901 left | `scripts/eco_diff.py`, the change's `frozen` and `goals` |
-| Coverage | 90% of lines and branches | passed at both levels and on the change | base run 1.2 and the change's whole run |
-| Mutants | 85% of 30, 70% of 20 in control logic | passed at both levels and on the change; in the second release run passed at the cluster (29 of 30, 20 of 20) and the top (29 of 30, 19 of 20) and stopped with an error on the change, an unmutated run over the check's CPU-time limit (tool row in `signoff/pending`); in the third passed at the cluster (30 of 30, 20 of 20) and stopped so at the top at six cores; a whole run of the same top at four cores passed it | base run 1.2, the change's whole run, release runs 1.2 |
+| Slot goal: overhead + 27,216 x subcarrier cycles | at most 700,000 | 0 + 27,216 x 20.028 = 545,082 | top run 1.3, `goals` |
+| clk_core setup, cluster | 0 (release goal +10 ps) | +6.3 ps at input ports (pending for the goal; 1.1: +1.0) | cluster run 1.3 (PASS), as base run 1.2 |
+| clk_core setup, top | 0 (release goal +10 ps) | +21.4 ps (1.2: +19.5) | top run 1.3 |
+| Hold, both modes, SS and FF | 0 | +3.1 ps cluster, +6.7 ps top | cluster and top runs 1.3 |
+| Flat timing across the hierarchy | 0 | ports +12.7 ps against the mean over both levels (1.2: +18.2); registers +11.1 ps setup, +5.8 ps hold | `make flat-timing` on 1.3 |
+| Consensus round trip | at most 10 cycles | 8 cycles | `make consensus-latency` on 1.3 |
+| SLVT share | at most 28% of cells | cluster 25.8%, top 15.2% | `make slvt-share` on 1.3 |
+| Static IR drop, cluster (limit at peak) | 0.8% | passed | cluster run 1.3, `ir` |
+| Static IR drop, top with the clusters' power (limit at peak) | 1.6% | passed | top run 1.3, `ir` |
+| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | not finished at 1.3 when this was written (own runs of u_cluster0 and u_cluster1 passed); 1.2: worst 2.75% (u_cluster0 VDD) | `make ir-instances` on 1.3, second release run 1.2 |
+| Power at peak | none stated (release goal below 527.2 mW, top logic and clock at most 23.4 mW) | 120.2 mW a cluster, 513.9 mW the detector | cluster and top runs 1.3, `power` |
+| Outline | about 1.6:1; cluster at most 52,100 um2, die at most 256,000 um2 | 272.2 x 191.2 um (52,026 um2); 636.3 x 401.8 um (255,633 um2), 1.58:1 | cluster and top runs 1.3, `goals` |
+| Router violations, DRC and LVS | 0, clean | 0, clean at both levels | cluster and top runs 1.3 |
+| Cells, cluster | 144,000 (locked), release goal 125,000 placed | 99,153 synthesized, 127,126 placed and 572 spares (pending for the goal; four layout trials, the best 119,991 at +3.7 ps setup, not taken) | `make cell-kinds` on 1.3 |
+| Cells, top | 60,000 (locked), release goal 41,800 placed | 27,949 synthesized, 38,953 placed and 1,078 spares | `make cell-kinds` on 1.3 |
+| Hold pads on scan-in pins | release goal 400 a cluster, 50 at the top | 69 and 15 | `make cell-kinds` on 1.3 |
+| Spare groups within reach | every row point within 30 um | 27.4 um cluster, 26.9 um top | `make check` on 1.3 |
+| Coverage | 90% of lines and branches | cluster 99.6% and 99.2%; top 99.4% and 99.0% | cluster and top runs 1.3 |
+| Mutants | 85% of 30, 70% of 20 in control logic | cluster 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 (a mutant that hangs past the check's CPU-time limit counts as caught); the first cluster run of 1.3, at four cores beside other work, stopped with an unmutated repeat over that limit (tool row in `signoff/pending`) | cluster and top runs 1.3 |
 | Lane count | 8 to 18, planned 16 | 16; 8 to 15 lanes take 40 cycles a subcarrier | `runs/lanes.rst` |
-| Test command | aim 30 minutes | 18 passed, 0 failed in 21.2 minutes in a fresh clone with an empty HOME at 555cf26 (the mutation step passed that time, 28 of 30 and 19 of 20; it had failed at d7cccfa and in one trial run) | `runs/release_1.2.rst` |
+| Test command | aim 30 minutes | not run in full at 1.3, whose command drops the metal-only change's steps and adds the crossing proof; at 555cf26, 18 passed, 0 failed in 21.2 minutes in a fresh clone with an empty HOME | `runs/release_1.2.rst` |
 
 ## Layout of the repository
 
@@ -70,11 +69,14 @@ run 1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 fro
 | `model/` | bit-accurate Python model, floating-point reference and the test-case generator |
 | `tests/cases/` | generated test cases for the testbench |
 | `tests/probes/` | bench patches that only the probes apply to a copy; never part of the bench |
+| `tests/bench/` | the project's own tests of the top: a patch to a copy of the locked bench and the runs it adds |
+| `tests/formal/` | the proof of the MBIST status crossing: harness, synchronizer model and its script |
 | `tb/` | top-level testbench; `tb/macros/` simulation models of the four SRAM types; `tb/netlist/` netlist testbenches |
 | `constraints/` | SDC for each level and mode (func, shift) |
 | `flow/` | layout scripts per level and stage (floorplan, grid, placement, clock tree, routing, ECO, final), and the scan swap and stitch |
 | `tools/` | everything that names the team's tools: synthesis script, make includes, hooks, versions (see `tools/README.rst`) |
-| `mk/` | make includes of the project's analysis checks, the change and the probes |
+| `mk/` | make includes of the project's analysis checks, the bench copy, the crossing proof and the probes |
+| `eco/` | metal-only changes kept with the commit at which they run (`eco/drained/`, commit 334ce5c) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | project checks, the GDS merge, pictures and the test command |
 | `doc/` | specification, interface, number formats, integration notes, verification and the design review |
@@ -92,8 +94,8 @@ One item of the sign-off command stands open as a tool row in `signoff/pending` 
 configurations' `patience = 3` does not raise, and runs each unmutated run twice beside its own parallel
 work. The locked bench's radio and mbist runs take 8.4 to 8.7 s of CPU on a quiet machine and 10.1 to
 13.3 s on a busy one, so the repeat is sometimes stopped and reported as "passed once and then did not",
-although every run repeats exactly. That stopped the release run of 1.2 at the top and on the change,
-and two runs of the test command. `scripts/bench_repeat.py` (the test command's `bench_repeat` step)
+although every run repeats exactly. That stopped the release runs of 1.2 at the top and on the change,
+the first cluster sign-off run of 1.3 while other work ran beside it, and two runs of the test command. `scripts/bench_repeat.py` (the test command's `bench_repeat` step)
 stands in for the item: it repeats every run alone and compares the logs. The row leaves the item open,
 so a release run still fails when it happens; the mutant figures themselves pass whenever the check
 finishes (see `runs/release_1.2.rst`).
@@ -109,9 +111,9 @@ finishes (see `runs/release_1.2.rst`).
     make restart-probe    # the bench's resets run with case ahead: its failure and its cause (see doc/integration.rst)
     make cell-trials      # the cluster's layout from its placement with other settings of setup repair, for fewer cells
     make pictures         # pictures of the placed and final levels in runs/
-    make drained-final    # the STATUS.DRAINED change: patched RTL, its synthesis and the metal-only stage
-    make drained-checks   # the change's flat timing, netlist simulations, equivalence and layout comparison
-    make signoff          # whole sign-off of the cluster, then of the top and the change, then the checks
+    make bench-sources    # the copy of the locked bench with the project's own tests of the top, which its sign-off reads
+    make status-crossing  # proof of the MBIST status crossing to tck (make status-crossing-previous: its counterexample on 1.2)
+    make signoff          # whole sign-off of the cluster, then of the top, then the checks
     make test             # the test command that CI runs
 
 A level's stage runs again only when the content of its inputs changes, so a build folder kept from an
@@ -119,7 +121,7 @@ earlier checkout is reused. `make -j2 signoff` lets the top's layout run beside 
 sign-off runs then follow one another, and the project's checks come last, with the per-instance IR two
 instances at a time: the mutation check gives each bench run a fixed CPU-time limit of 10 s, and the longest
 bench runs take 8.4 to 8.6 s on a quiet machine but 11 to 13 s beside other simulations. The cluster's
-sign-off uses six cores (`SIGNOFF_JOBS`) and the top's and the change's four (`SIGNOFF_JOBS_TOP`): eight
+sign-off uses six cores (`SIGNOFF_JOBS`) and the top's four (`SIGNOFF_JOBS_TOP`): eight
 copies of the radio run at once took up to 10.9 s each and six at most 9.6 s, the top's check stopped
 the radio run's repeat at six cores in the third release run of 1.2 with nothing else running, and a
 whole run of the same top at four cores passed it (*Runs*, section Release 1.2).
@@ -130,8 +132,8 @@ figures into `runs/signoff.csv`.
 lock,design,bench` and coverage on both levels, the bench at 8, 12 and 18 lanes, the mutation run, the
 flow through the final stage with a gate that fails on router violations or negative slack not named in
 `signoff/pending`, equivalence of both levels, the floorplan and scan check, early sign-off on the
-placed levels, and for the `STATUS.DRAINED` change its metal-only stage with the same route gate, its
-equivalence with the patched synthesis and the patched bench. The steps run side by side on the runner's 15 cores (`TEST_CORES`). The flow runs at 8
+placed levels, and the proof of the MBIST status crossing with its cover run. The top's bench, coverage
+and mutation steps read the copy of the bench that `make bench-sources` makes first. The steps run side by side on the runner's 15 cores (`TEST_CORES`). The flow runs at 8
 threads, and the route gate, equivalence, floorplan check and early sign-off start once it has passed,
 while the steps that read only the RTL and the tests run beside it at `-j 4` (the mutation run at
 `-j 8`). The `bench_repeat` step (`scripts/bench_repeat.py`) runs every bench run of the top twice more,
@@ -150,12 +152,10 @@ final netlists of commit ac80882 in the release run of 1.1 and passed.
 
 ## State
 
-Release 1.2 is not signed off. Its second release run from an empty build folder (commit bd00df5)
-passed the cluster, the base top and the project's checks, and failed the change on the mutation check's
-CPU-time limit alone; the third (commit 0a2a1d3) passed the cluster and failed the base top the same
-way (`runs/release_1.2.rst`, sections Second and Third release run). Two release goals are missed and
-stand in `signoff/pending`: setup of at least +10 ps at every endpoint (cluster input ports at +6.3 ps
-after six layouts) and the cluster's placed-cell goal (127,126 against 125,000, with four trials in
-`runs/release_1.2.rst`, section Placed-cell trials). Release 1.1 (commit ac80882, tag v1.1) is the last signed-off release.
+Release 1.3 gave SIGNOFF PASS at both levels in the development build folder, the top's run reading the cluster's passing report, and the project's checks passed, apart from the per-instance IR, which had not finished (`runs/release_1.3.rst`). Two release goals are missed and stand in `signoff/pending`: setup of at least +10 ps at
+every endpoint (cluster input ports at +6.3 ps after six layouts) and the cluster's placed-cell goal
+(127,126 against 125,000, with four trials in `runs/release_1.2.rst`, section Placed-cell trials). No
+release run from an empty build folder was made of 1.3, and the test command was not run in full at its
+commit. Release 1.1 (commit ac80882, tag v1.1) is the last release signed off from an empty build folder.
 Known weaknesses, each with its reason, are listed in `doc/integration.rst`, section Known misses and
 weaknesses.
