@@ -444,19 +444,21 @@ stay high through shift and capture.
    * - 0 to 31, the clusters'
      - 3,116 or 3,117
    * - 32 to 35, the top's ``clk_core`` logic
-     - 2,178 or 2,179
+     - 2,182 or 2,183
    * - 36, ``pclk``
      - 71
    * - 37, ``tck``
-     - 48
+     - 58
 
-The lengths come from ``make netlist-scan`` on the final netlists. One load
-of the longest chain takes 3,117 shift cycles, 15.6 us at 200 MHz.
-Of the 108,566 flip-flops, 108,556 are on a chain (99.99%). The ten that are
-not are at the top: the first two stages of the two reset synchronizers and
-the TAP controller's four state flip-flops and its MBIST request and
-instruction select, because each takes an asynchronous reset and no ASAP7
-scan flip-flop has one (``make scan-share``).
+The lengths come from ``make netlist-scan`` and ``make scan-share`` on the
+final netlists of release 1.3. One load of the longest chain takes 3,117
+shift cycles, 15.6 us at 200 MHz. Of the 109,205 flip-flops, 108,583 are on a
+chain (99.430%). The 622 that are not are the 612 unused spare flops (104 in
+each of the four clusters and 196 at the top), which a metal-only change
+stitches as it uses them, and ten at the top: the first two stages of the two reset
+synchronizers and the TAP controller's four state flip-flops and its MBIST
+request and instruction select, because each takes an asynchronous reset and
+no ASAP7 scan flip-flop has one.
 
 
 Known misses and weaknesses
