@@ -20,7 +20,9 @@ specification lists them, given only the requirements and that plan. P1 and
 P2 come from a review of release 1.1, Q1 to Q4 from a review of the plan of
 release 1.2, and D1 to D5 from a review of the plan of the ``STATUS.DRAINED``
 change (the bit, its set condition, the patch and the metal-only scheme),
-given only the requirements and that plan. M1 to M4 come from a review, given
+given only the requirements and that plan; the make targets and sign-off
+configuration that cover D2 to D5 are those of ``eco/drained/``, which run
+at commit 334ce5c. M1 to M4 come from a review, given
 only the requirements and the plan, of the change that took ``DRAINED`` into
 the RTL of the top, counted a begun slot as busy, flagged a missing channel
 ``tlast`` and carried the MBIST status to ``tck`` as one word, and M5 to M10
