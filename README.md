@@ -13,7 +13,7 @@ results into a consensus and orders the detected vectors for the demapper. It is
 whose later bundles' channel had not arrived counted as idle, a channel bundle without `tlast` on beat
 128 set no error, and the MBIST status reached `tck` bit by bit, so that a TAP capture could show a state
 that the core was never in. The top was laid out anew from its RTL; the cluster's RTL and layout are
-those of release 1.2 (`runs/release_1.3.rst`). In the development build folder the cluster and the new top each gave SIGNOFF PASS in a whole sign-off run (29 checks each, the mutation check among them) and the project's checks passed, apart from the per-instance IR, which had not finished; no release run from an empty build folder has been made of it, so it is not tagged.
+those of release 1.2 (`runs/release_1.3.rst`). In the development build folder the cluster and the new top each gave SIGNOFF PASS in a whole sign-off run (29 checks each, the mutation check among them) and the project's checks passed, apart from the per-instance IR, which was stopped unfinished; no release run from an empty build folder has been made of it, so it is not tagged.
 
 **Release 1.2** added spare cell groups to both levels and `STATUS.DRAINED` to the top in metal only
 (`runs/release_1.2.rst`). Each of its three sign-offs (cluster, base top, change) passed in at least one
@@ -48,7 +48,7 @@ run 1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 fro
 | SLVT share | at most 28% of cells | cluster 25.8%, top 15.2% | `make slvt-share` on 1.3 |
 | Static IR drop, cluster (limit at peak) | 0.8% | passed | cluster run 1.3, `ir` |
 | Static IR drop, top with the clusters' power (limit at peak) | 1.6% | passed | top run 1.3, `ir` |
-| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | not finished at 1.3 when this was written (own runs of u_cluster0 and u_cluster1 passed); 1.2: worst 2.75% (u_cluster0 VDD) | `make ir-instances` on 1.3, second release run 1.2 |
+| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | not judged at 1.3: the run was stopped unfinished (own runs of u_cluster0 and u_cluster1 passed); 1.2: worst 2.75% (u_cluster0 VDD) | `make ir-instances` on 1.3, second release run 1.2 |
 | Power at peak | none stated (release goal below 527.2 mW, top logic and clock at most 23.4 mW) | 120.2 mW a cluster, 513.9 mW the detector | cluster and top runs 1.3, `power` |
 | Outline | about 1.6:1; cluster at most 52,100 um2, die at most 256,000 um2 | 272.2 x 191.2 um (52,026 um2); 636.3 x 401.8 um (255,633 um2), 1.58:1 | cluster and top runs 1.3, `goals` |
 | Router violations, DRC and LVS | 0, clean | 0, clean at both levels | cluster and top runs 1.3 |
@@ -152,7 +152,7 @@ final netlists of commit ac80882 in the release run of 1.1 and passed.
 
 ## State
 
-Release 1.3 gave SIGNOFF PASS at both levels in the development build folder, the top's run reading the cluster's passing report, and the project's checks passed, apart from the per-instance IR, which had not finished (`runs/release_1.3.rst`). Two release goals are missed and stand in `signoff/pending`: setup of at least +10 ps at
+Release 1.3 gave SIGNOFF PASS at both levels in the development build folder, the top's run reading the cluster's passing report, and the project's checks passed, apart from the per-instance IR, which was stopped unfinished (`runs/release_1.3.rst`). Two release goals are missed and stand in `signoff/pending`: setup of at least +10 ps at
 every endpoint (cluster input ports at +6.3 ps after six layouts) and the cluster's placed-cell goal
 (127,126 against 125,000, with four trials in `runs/release_1.2.rst`, section Placed-cell trials). No
 release run from an empty build folder was made of 1.3, and the test command was not run in full at its
