@@ -343,6 +343,100 @@ drained, and ``IRQ_EN`` to hold six bits.
        with bit 11 clear.
      - M1, M2
 
+Memory faults
+~~~~~~~~~~~~~
+
+The ``mbist`` run sets each fault through the macro models' fault package,
+whose ``second_target`` gives the same cell fault to a second memory. Each
+faulted run must show ``BUSY`` before ``DONE``, ``DONE`` cleared by the
+request, no result before ``DONE``, and then ``FAIL`` with the expected
+memory on APB and on the TAP, and ``STATUS.MBIST_FAIL``. A run started over
+APB is disturbed while busy by ``trst_n``, an IDCODE load and ``presetn``,
+none of which may stop it, and its failure must raise ``irq`` through
+``IRQ_EN.MBIST_FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories faulted
+     - Fault
+     - Started from
+     - Expected
+   * - 31 (cluster 1, state memory 4)
+     - stuck at 1
+     - APB
+     - 31
+   * - 76 (output buffer 4)
+     - coupling, rising aggressor
+     - TAP
+     - 76
+   * - 4 and 2 (cluster 0, channel memories)
+     - stuck at 0, same cell
+     - APB
+     - 2, the lower of two that fail in one cycle
+   * - 54 and 43 (cluster 3 channel 0, cluster 2 inverse 1)
+     - stuck at 1
+     - TAP
+     - 43, the lower cluster
+   * - 78 and 71 (gain memory, cluster 3 state memory 8)
+     - stuck at 0
+     - APB
+     - 71, the clusters before the top
+   * - 78 (gain memory)
+     - coupling, falling aggressor
+     - TAP
+     - 78
+
+Figures
+-------
+
+The bench prints the figures of the slot goal, and the power window, as
+``FIGURE`` lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Measure
+   * - ``subcarrier_cycles``
+     - ``workload``
+     - Mean issue interval over the full-rate window: the ``clk_core``
+       cycles from the first output beat of bundle 1 to the first output beat
+       of bundle 40, divided by the 1,848 subcarriers issued between the last
+       subcarrier of bundle 1 (96th) and the last of the slot (1,944th). A
+       bundle's first beat leaves a fixed time after its last subcarrier is
+       issued, so the difference is set by the issue interval alone. The run
+       fails if the window is shorter than 30,000 cycles.
+   * - ``slot_overhead_cycles``
+     - ``radio``
+     - The largest, over every slot after the first, of the cycles in which a
+       paced sample beat was offered and refused for longer than one frame
+       (20 cycles) at a stretch, counted whole. Shorter waits are the frame's
+       own alignment. The first slot is left out, because its wait for the
+       first inverse after reset is not a slot boundary.
+   * - ``peak_start_ns``, ``peak_end_ns``
+     - ``workload``
+     - The power window, 30,000 ``clk_core`` cycles from the first output
+       beat of bundle 1, inside full-rate detection. The sign-off power
+       settings name these two figures.
+
+Resets
+------
+
+The reset run follows the reset rules of the specification. Each reset is
+held low for exactly its minimum length (16 ``clk_core``, 4 ``pclk`` and
+1 ``tck`` cycles), from a quarter period after an edge of its own clock.
+``trst_n`` therefore rises 15 ns before the next rising edge of ``tck``.
+
+After ``rst_core_n``, the registers are back at their reset values, and both
+senders restart at the first beat of the slot that the sample sender was in,
+with the output checked from that slot's first beat. The beats offered in the
+first cycle after the reset must wait until ``DET_EN`` is set again. A read
+that ``rst_core_n`` cut must complete, and its data is not checked, because
+the specification leaves it unspecified. After ``presetn``, an access started
+in the first ``pclk`` cycle must return ``CTRL`` unchanged.
+
 MBIST status crossing
 ---------------------
 

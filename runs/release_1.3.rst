@@ -202,3 +202,14 @@ What did not run
 * A stopped ``tck`` across the end of a run is not simulated, and the capture after a two-bit
   instruction scan was run on this top only.
 * The lane-count bench (``make lanes-bench``) was not run; the RTL of the clusters is unchanged.
+
+After the records
+-----------------
+
+The sections *Memory faults*, *Figures* and *Resets* of *Verification*, which the edit that added the
+run ``idle_tlast_status`` had removed, were put back after the runs tables with their release 1.2 text,
+which the locked bench still bears out (the six faulted runs and their memories, the 30,000-cycle window,
+the one-frame wait and the reset lengths were read again in ``tb/mud_tb.sv``). The comment above the
+result registers in ``mud_top_mbist.sv`` was rewritten to say what they now serve, in the same two lines,
+so that no line number of the RTL moves. Neither change touches logic; no synthesis, layout or sign-off
+ran for them before they were committed.

@@ -324,8 +324,8 @@ module mud_top_mbist #(
       result_mem = 7'd54 + 7'(fail_q[3] ? fail_mem_q[19:15] : 5'd0);
   end
 
-  // Publish the result with DONE and hold it until the next run ends, so that
-  // the TAP can take it without a handshake once its copy of DONE is high.
+  // Hold the result from the cycle that sets DONE until the next run ends or rst_n. The APB read
+  // of MBIST_STATUS and the TAP's capture of its polled word show it only while DONE is set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_fail <= 1'b0;
