@@ -470,3 +470,13 @@ something.
      - 0
      - 38,953 placed cells and 1,078 spares
      - release_1.3.rst
+   * - mud_cluster, mud_top
+     - release run of d7b067e from an empty build folder (cluster and top PASS; project's checks pass, per-instance IR worst 2.75%)
+     - final DEFs equal by digest to the rows of release 1.3 above
+     - sign-off 6.3 and 21.4
+     - 0
+     - sign-off 3.1 and 6.7
+     - none reported
+     - 0
+     - as the rows above
+     - release_1.3.rst

@@ -13,7 +13,9 @@ results into a consensus and orders the detected vectors for the demapper. It is
 whose later bundles' channel had not arrived counted as idle, a channel bundle without `tlast` on beat
 128 set no error, and the MBIST status reached `tck` bit by bit, so that a TAP capture could show a state
 that the core was never in. The top was laid out anew from its RTL; the cluster's RTL and layout are
-those of release 1.2 (`runs/release_1.3.rst`). In the development build folder the cluster and the new top each gave SIGNOFF PASS in a whole sign-off run (29 checks each, the mutation check among them) and the project's checks passed, apart from the per-instance IR, which was stopped unfinished; no release run from an empty build folder has been made of it, so it is not tagged.
+those of release 1.2 (`runs/release_1.3.rst`). **Release 1.3 is commit d7b067e** (tag v1.3): `make signoff
+SIGNOFF_FLAGS=--release` from an empty build folder gave SIGNOFF PASS at both levels (29 and 30 checks,
+the mutation check among them) and every project check passed, the per-instance IR among them.
 
 **Release 1.2** added spare cell groups to both levels and `STATUS.DRAINED` to the top in metal only
 (`runs/release_1.2.rst`). Each of its three sign-offs (cluster, base top, change) passed in at least one
@@ -35,7 +37,8 @@ Sign-off figures are the sign-off command's own, at SS with 5% OCV and extracted
 1.3" and "top run 1.3" are the whole sign-off runs of release 1.3 in the development build folder
 (`runs/release_1.3.rst`, the top's with `--record`); "base run 1.2" is a whole `signoff run --record` of
 the release 1.2 base in the development build folder; "release
-run 1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 from an empty build folder.
+run 1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 from an empty build folder;
+"release run 1.3" is that of commit d7b067e, whose sign-off figures equal those of the runs 1.3.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -48,7 +51,7 @@ run 1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 fro
 | SLVT share | at most 28% of cells | cluster 25.8%, top 15.2% | `make slvt-share` on 1.3 |
 | Static IR drop, cluster (limit at peak) | 0.8% | passed | cluster run 1.3, `ir` |
 | Static IR drop, top with the clusters' power (limit at peak) | 1.6% | passed | top run 1.3, `ir` |
-| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | not judged at 1.3: the run was stopped unfinished (own runs of u_cluster0 and u_cluster1 passed); 1.2: worst 2.75% (u_cluster0 VDD) | `make ir-instances` on 1.3, second release run 1.2 |
+| Static IR drop of each instance with the top's, at 1.25 x peak | 3% per rail | worst 2.75% (u_cluster0 VDD, u_cluster2 VSS); each instance's own drop 0.742% VDD, 0.679% VSS | `make ir-instances`, release run 1.3 |
 | Power at peak | none stated (release goal below 527.2 mW, top logic and clock at most 23.4 mW) | 120.2 mW a cluster, 513.9 mW the detector | cluster and top runs 1.3, `power` |
 | Outline | about 1.6:1; cluster at most 52,100 um2, die at most 256,000 um2 | 272.2 x 191.2 um (52,026 um2); 636.3 x 401.8 um (255,633 um2), 1.58:1 | cluster and top runs 1.3, `goals` |
 | Router violations, DRC and LVS | 0, clean | 0, clean at both levels | cluster and top runs 1.3 |
@@ -57,9 +60,9 @@ run 1.1" is the `make signoff SIGNOFF_FLAGS=--release` run of commit ac80882 fro
 | Hold pads on scan-in pins | release goal 400 a cluster, 50 at the top | 69 and 15 | `make cell-kinds` on 1.3 |
 | Spare groups within reach | every row point within 30 um | 27.4 um cluster, 26.9 um top | `make check` on 1.3 |
 | Coverage | 90% of lines and branches | cluster 99.6% and 99.2%; top 99.4% and 99.0% | cluster and top runs 1.3 |
-| Mutants | 85% of 30, 70% of 20 in control logic | cluster 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 (a mutant that hangs past the check's CPU-time limit counts as caught); the first cluster run of 1.3, at four cores beside other work, stopped with an unmutated repeat over that limit (tool row in `signoff/pending`) | cluster and top runs 1.3 |
+| Mutants | 85% of 30, 70% of 20 in control logic | cluster 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 (survivors 109 and 102, listed in `doc/verification.rst`); in the runs 1.3, 30 of 30 and 20 of 20 at both levels (a mutant that hangs past the check's CPU-time limit counts as caught); the first cluster run of 1.3, at four cores beside other work, stopped with an unmutated repeat over that limit (tool row in `signoff/pending`) | release run 1.3; cluster and top runs 1.3 |
 | Lane count | 8 to 18, planned 16 | 16; 8 to 15 lanes take 40 cycles a subcarrier | `runs/lanes.rst` |
-| Test command | aim 30 minutes | not run in full at 1.3, whose command drops the metal-only change's steps and adds the crossing proof; at 555cf26, 18 passed, 0 failed in 21.2 minutes in a fresh clone with an empty HOME | `runs/release_1.2.rst` |
+| Test command | aim 30 minutes | passed in 27.2 minutes (1632 s) in continuous integration at commit f77875f; at 555cf26, 18 passed, 0 failed in 21.2 minutes in a fresh clone with an empty HOME | CI of f77875f, `runs/release_1.2.rst` |
 
 ## Layout of the repository
 
@@ -152,10 +155,9 @@ final netlists of commit ac80882 in the release run of 1.1 and passed.
 
 ## State
 
-Release 1.3 gave SIGNOFF PASS at both levels in the development build folder, the top's run reading the cluster's passing report, and the project's checks passed, apart from the per-instance IR, which was stopped unfinished (`runs/release_1.3.rst`). Two release goals are missed and stand in `signoff/pending`: setup of at least +10 ps at
+Release 1.3 (commit d7b067e, tag v1.3) gave SIGNOFF PASS at both levels with the release bars in a run of `make signoff SIGNOFF_FLAGS=--release` from an empty build folder, the top's run reading the cluster's passing report, and every project check passed in that run, the per-instance IR among them (`runs/release_1.3.rst`, section Release run). Two release goals are missed and stand in `signoff/pending`: setup of at least +10 ps at
 every endpoint (cluster input ports at +6.3 ps after six layouts) and the cluster's placed-cell goal
-(127,126 against 125,000, with four trials in `runs/release_1.2.rst`, section Placed-cell trials). No
-release run from an empty build folder was made of 1.3, and the test command was not run in full at its
-commit. Release 1.1 (commit ac80882, tag v1.1) is the last release signed off from an empty build folder.
+(127,126 against 125,000, with four trials in `runs/release_1.2.rst`, section Placed-cell trials). The
+test command was not run by hand at 1.3; continuous integration ran it at commit f77875f and passed.
 Known weaknesses, each with its reason, are listed in `doc/integration.rst`, section Known misses and
 weaknesses.
